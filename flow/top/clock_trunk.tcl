@@ -78,8 +78,12 @@ proc fix_in_channel {inst} {
     }
     set origin [lindex [$row getOrigin] 0]
     set site [$row getSpacing]
-    $inst setLocation [expr {$origin + ($x - $origin) / $site * $site}] [$box yMin]
+    # The orientation first: turning a placed cell moves it, so the place is set after it
     $inst setOrient [$row getOrient]
+    $inst setLocation [expr {$origin + ($x - $origin) / $site * $site}] [$box yMin]
+    if {[[$inst getBBox] yMin] != [$box yMin] || [$inst getOrient] ne [$row getOrient]} {
+      error "clock_trunk: [$inst getName] is not on its row"
+    }
     $inst setPlacementStatus FIRM
     return
   }

@@ -82,6 +82,41 @@ set_dont_use $::env(DONT_USE_CELLS)
 remove_fillers
 set before [cell_states]
 
+# Row orientation
+# A cell turned against its row puts its VDD pin on the row's VSS rail. The trunk script of the
+# tree step turned two clock buffers so (clock_trunk.tcl set the orientation after the place).
+# Each such cell is turned back in place, and the nets at its pins are routed again below.
+set flip {R0 MX MX R0 MY R180 R180 MY}
+set row_orient {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  dict set row_orient [$box yMin] [$row getOrient]
+}
+set turned 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] eq "NONE"} {
+    continue
+  }
+  set y [[$inst getBBox] yMin]
+  if {![dict exists $row_orient $y]} {
+    continue
+  }
+  set row [dict get $row_orient $y]
+  set orient [$inst getOrient]
+  set same_side [expr {$row eq "R0" ? {R0 MY} : {MX R180}}]
+  if {$orient ni $same_side} {
+    set x [[$inst getBBox] xMin]
+    set status [$inst getPlacementStatus]
+    $inst setPlacementStatus PLACED
+    $inst setOrient [dict get $flip $orient]
+    $inst setLocation $x $y
+    $inst setPlacementStatus $status
+    utl::report "eco: [$inst getName] turned from $orient to [$inst getOrient] for its $row row"
+    incr turned
+  }
+}
+utl::report "eco: $turned cells turned to their row's orientation"
+
 # Nets that the repair changes get estimates from the global route, and all others keep their
 # extracted values. repair_timing selects this source itself on a routed design, but
 # repair_design does not. The resizer then builds its trees from the global route, which must be
