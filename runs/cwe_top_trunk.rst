@@ -371,9 +371,17 @@ for the build of ``9933987``) and the second 60 minutes::
   Short                0     66      2     52      1     56      0      2      0      0      0
   eolKeepOut           0    519      0     58      0    161      0     15      0      0      0
 
-The third pass took 34 minutes and left 1,421 (``Number of violations = 1421``). The route was
-still running at this record; the lane fell from 1,752 after its second pass to 0 after its
-eighth, while the top lost only a quarter of its markers in its third.
+The third pass took 34 minutes and left 1,421 (``Number of violations = 1421``). That run ended
+with its session in the fourth pass. The same step ran again from the same global route at the
+same 14 threads and repeated the first three passes (15,304, 1,954 and 1,421 markers; 46, 58 and
+32 minutes, since other runs shared the cores in its first pass). From there it converged: 51
+markers after the fourth pass (23 minutes), 7, 5 and 5 after the guide passes (11, 4 and 5
+minutes) and 0 after the first stubborn-tiles pass (14 minutes)::
+
+  [INFO DRT-0199]   Number of violations = 0.
+  Elapsed time: 3:16:29[h:]min:sec. CPU time: user 124036.70 sys 1382.07 (1063%). Peak memory: 18172988KB.
+
+Total wire length 617,829 um, 338,208 vias (``5_2_route.log``).
 
 .. list-table::
    :header-rows: 1
@@ -389,4 +397,10 @@ eighth, while the top lost only a quarter of its markers in its third.
      - 1,954, 60 min
    * - third pass: markers, time
      - -
-     - 1,421, 34 min
+     - 1,421, 34 min (32 min in the repeat)
+   * - fourth pass and later: markers, time
+     - -
+     - 51, 7, 5, 5, 0; 23, 11, 4, 5 and 14 min
+   * - whole step
+     - stopped
+     - 3 h 16 min, 0 violations, peak 17.3 GB

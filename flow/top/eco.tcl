@@ -127,6 +127,9 @@ if {![grt::have_routes]} {
 est::set_parasitics_src detailed_routing
 log_cmd global_route -start_incremental
 repair_design_helper
+# Removing a buffer on the routed design merges two nets, of which the incremental global route
+# holds only one, and repair_timing then stops with GRT-0013. Buffers stay in the ECO.
+set ::env(SKIP_BUFFER_REMOVAL) 1
 repair_timing_helper -setup
 if {[llength $::env(TOP_HOLD_CELLS)]} {
   unset_dont_use [get_lib_cells $::env(TOP_HOLD_CELLS)]
