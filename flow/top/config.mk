@@ -104,6 +104,12 @@ export TOP_BALANCE_RAISE ?= 50
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/cts_repair.tcl
 export HOLD_SLACK_MARGIN = 10
+# Setup, slew and capacitance repair keep 20 in hand, as the lane's do: the routed top of the
+# rebuild with the chain tails read setup 64 ps worse than its global route on long north-strip
+# nets, and 384 pins over the slew limit that its global route had met.
+export SETUP_SLACK_MARGIN = 20
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 # Port registers one at a time after the branch balance, and again at global route
 # (port_balance.tcl): the branch balance leaves branches late behind shared tree buffers, and the
 # routed tree's wire delay moved port registers by up to 243 ps from the estimate after the tree.

@@ -34,6 +34,7 @@ module cwe_egress_port (
   logic [WIDTH-1:0] head;
   logic [1:0]       write_pointer;
   logic [1:0]       read_pointer [SLICES];
+  logic [1:0]       select_pointer [SLICES];
   logic [2:0]       count;
   logic             queue_busy;
   logic             port_load;
@@ -80,14 +81,30 @@ module cwe_egress_port (
   // Read pointer, one copy for each slice of the port bits
   // A single copy selected all 153 bits along 300 um of the north strip, and its buffer chain
   // was the longest path of the top. Each copy counts on its own, so synthesis keeps them apart.
+  // The copies count the read one cycle late, from read_late, and each slice adds read_late to
+  // its copy where it selects: the sum equals the pointer counted on the read itself. The pin
+  // egress_ready then reaches the one flop read_late beside it, not eight copies along the
+  // strip, which missed setup by 108 ps at SS on the routed top.
+  logic read_late;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_late <= 1'b0;
+    end else begin
+      read_late <= read;
+    end
+  end
+
   for (genvar slice = 0; slice < SLICES; slice++) begin : g_read_pointer
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         read_pointer[slice] <= 2'd0;
       end else begin
-        read_pointer[slice] <= read_pointer[slice] + {1'b0, read};
+        read_pointer[slice] <= read_pointer[slice] + {1'b0, read_late};
       end
     end
+
+    assign select_pointer[slice] = read_pointer[slice] + {1'b0, read_late};
 
     always_ff @(posedge clk) begin
       if (rst_n) begin
@@ -98,7 +115,7 @@ module cwe_egress_port (
 
   always_comb begin
     for (int position = 0; position < WIDTH; position++) begin
-      head[position] = entry[read_pointer[position / SLICE_WIDTH]][position];
+      head[position] = entry[select_pointer[position / SLICE_WIDTH]][position];
     end
   end
 
