@@ -39,6 +39,11 @@ proc tap_arrivals {lane_delay} {
   foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] isBlock]} {
       set tap [tap_above [$inst findITerm core_clk]]
+      # The branch balance after the tree may hang a late lane above its tap, on the trunk
+      # (clock_balance.tcl); no tap delay can then move it, so it takes no part here
+      if {$tap eq ""} {
+        continue
+      }
       set arrival [::clock_arrival::at_vertex [lindex [[get_pins [$inst getName]/core_clk] vertices] 0] rise]
       dict lappend found [$tap getName] [expr {[dict get $arrival core_clk slow] * 1e12 + $lane_delay}]
     }

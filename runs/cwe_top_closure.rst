@@ -1,0 +1,110 @@
+cwe_top, closure build on the retimed egress port
+==================================================
+
+The rebuild with the chain tails (``cwe_top_trunk.rst``) routed to zero violations at commit
+``33736f3``. This record covers what its extraction showed, the faults found on it, the changes
+made for the next build, and that build.
+
+The routed rebuild, extracted
+-----------------------------
+
+The flow's final report wrote ``6_final.odb``, its netlist and SPEF, and then stopped in the drop
+analysis::
+
+  [ERROR PSM-0069] Check connectivity failed on VDD.
+
+Two trunk buffers in the channels, ``clock_tap_north_west_1`` and ``clock_tap_north_east_1``
+(``BUFx16f``), stood mirrored (``MX``) in ``R0`` rows from the tree step on, so that their VDD pin
+lay on the rows' VSS rail. ``clock_trunk.tcl`` set the orientation after the location, and on a
+placed cell ``dbInst::setOrient`` moves the cell by one row height: a test on the same database
+set ``R0`` at y 219.51 um, then ``MX``, and the cell's box started at 219.24 um. The script now
+sets the orientation first and stops if a buffer does not sit on a row of its own orientation;
+the ECO turns back any cell that stands against its row (commit ``69f8644``).
+
+The ECO stage read the base SPEF for each corner and the flow's constraints, and timed the routed
+design before any repair (``6_eco.log``, ``eco before``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - routed, extracted, before repair
+     - SS
+     - FF
+   * - setup WNS, TNS (ps)
+     - -108.5, -1,567.9
+     - +125.6, 0
+   * - hold WNS (ps)
+     - -48.1
+     - -20.9
+   * - failing endpoints
+     - 75 setup, 8 hold
+     -
+   * - slew violations
+     - 384
+     -
+
+The worst setup path ran from ``egress_ready`` to ``u_egress.u_port.read_pointer[3][1]``: +64.6 ps
+on the placement estimate, -44.8 ps at global route and -107.8 ps routed. Three of its wires, from
+the pin's buffer along the north strip to the eight read pointer copies, took 70 to 80 ps each.
+The slice copies of the read pointer had been made so that no single register drives all 153
+port bits, and the placer put each copy beside its slice, so that the late pin had to reach eight
+places along 300 um.
+
+The repair of slew and capacitance inserted 267 buffers on 238 nets. Setup repair then stopped::
+
+  [ERROR GRT-0013] Net net11155 is not present in FastRouteCore structures.
+
+The resizer had removed a buffer, which merges two nets, and the incremental global route knew
+only one of them. The ECO now sets ``SKIP_BUFFER_REMOVAL`` before its setup repair. The machine's
+build folder was lost at the session's end before the second ECO finished, so no routed figures
+after repair exist for this build.
+
+Changes for the closure build
+-----------------------------
+
+- Egress port (RTL, ``rtl/top/cwe_egress_port.sv``): the slice copies of the read pointer count a
+  registered copy of the read, ``read_late``, and each slice selects with its copy plus
+  ``read_late``, which equals the pointer counted on the read itself. ``egress_ready`` then reaches
+  one flop beside its pin, the beat count, the port valid flop and the port registers' clock gate.
+  The top testbench passes on it (4,671 cycles a block, as before), and with the sum left out
+  (each slice selecting with its copy alone) 6 of its runs fail, for instance ``ring``: ``egress_last
+  is 0 on beat 162 of 163``. Coverage and mutants pass with the same three survivors.
+- Margins (``flow/top/config.mk``): setup repair keeps 20 ps in hand and the slew and capacitance
+  repair 20%, as the lane's flow does, since the routed design read setup 64 ps worse than its
+  global route and broke the slew limit on 384 pins that the global route had met.
+- Orientation of the trunk buffers and buffer removal in the ECO, as above.
+
+The lane was rebuilt from synthesis on the same commit's files with ``make lane-views NUM_CORES=8``
+(51 minutes; detailed routing 21 minutes, 0 violations) and gave the figures of its signed build
+(setup +88 ps at SS, hold +31 ps at SS, ``final_figures_func.txt``).
+
+Closure build
+-------------
+
+The top ran from synthesis with ``make top-grt NUM_CORES=10``.
+Synthesis gave 21,309 cells (21,351 before), with ``read_late`` and the eight pointer copies kept.
+After the tree (``4_1_cts.log``) the taps and ports came out as follows, with 816 HB cells of hold
+repair (1,187 in the rebuild with the chain tails)::
+
+  tap_balance: after the tree, target 574.0 ps at SS
+  port_balance: after the tree, slow corner, mean 615.3 ps, port registers at most 33.0 ps off, 0 over 58.8 ps
+  port_balance: after the tree, fast corner, mean 399.0 ps, port registers at most 25.1 ps off, 0 over 58.8 ps
+      final |       0 |      61 |        3 |      0 |     0 |    +0.0% |    6.978 |    -1136.1 |        0.0 |      1 | egress_valid
+
+Setup repair after the tree ended at +7.0 ps at SS, short of its 20 ps margin on one endpoint.
+
+The first global route step stopped after its slew repair (768 buffers on 454 nets, at the 20%
+margin), in the tap balance::
+
+  DEBUG Empty command name ""
+      while executing
+  "$tap getName"
+      (procedure "tap_arrivals" line 14)
+
+The branch balance after the tree had moved the four lanes of columns 1 and 3 above their tap
+(``clock_balance: round 1, g_lane\[1\].u_lane/core_clk +27.0 ps, now above clock_lanes_column_1``),
+so that their clock pins hang on ``clock_trunk_west`` and ``clock_trunk_east``, and the walk from a
+lane's pin up to its tap reached the root without finding one. A lane above its tap now takes no
+part in the tap balance, since no tap delay can move it (``tap_balance.tcl``). The tree step does
+not reach this code with a lane above its tap, so its database stands, and the global route step
+ran again from it at 14 threads.
