@@ -392,5 +392,5 @@ These concern the integrator:
      - 292 of 6,204 top registers not paired
      - top whole sign-off run (commit ``58a1a96``)
    * - size
-     - 318,479 synthesized cells against about 224,000 planned
+     - 318,429 synthesized cells against about 224,000 planned
      - synthesis of both levels (Cardoon-CWE specification, Levels, Size)

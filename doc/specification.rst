@@ -54,20 +54,21 @@ eight lanes. Both levels synthesize larger:
      - 52,000
    * - top, own logic
      - 16,000
-     - 21,351
+     - 21,301
      - none of its own
      - 32,000
    * - all levels, eight lanes
      - about 224,000
-     - 318,479
+     - 318,429
      - 80
      -
 
 The lane's count is that of its synthesis since the assertion change of commit ``9f4946e``,
 the last change to its RTL (``make lane-synth``, also in the lane's sign-off record), and the
-top's that of its synthesis in the current flow (``make top-synth``). Both are standard cells
+top's that of its synthesis in the current flow (``make top-synth``), since the egress port's
+change of commit ``4931010``. Both are standard cells
 without the macros. The engine is therefore 42% over the plan, the lane 43% and the top 33%. The
-lane stays 14,859 cells (29%) and the top 10,649 (33%) below the cell limits that sign-off holds
+lane stays 14,859 cells (29%) and the top 10,699 (33%) below the cell limits that sign-off holds
 them to.
 
 Six lanes would come nearest the plan with about 244,200 cells (seven about 281,300), but we

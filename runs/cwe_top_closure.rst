@@ -108,3 +108,60 @@ lane's pin up to its tap reached the root without finding one. A lane above its 
 part in the tap balance, since no tap delay can move it (``tap_balance.tcl``). The tree step does
 not reach this code with a lane above its tap, so its database stands, and the global route step
 ran again from it at 14 threads.
+
+Global route
+~~~~~~~~~~~~
+
+The step (``5_1_grt.log``, 14 threads, 14 minutes) routed without overflow::
+
+  Total          7612658       1082942           14.23%             0 /  0 /  0
+
+Slew and capacitance repair at the 20% margin found 459 slew violations and inserted 768 buffers on
+454 nets. The taps came out from 631.3 to 718.8 ps at SS, the column 1 taps latest, and every tap
+was brought to 711.1 ps with one to four stages; the ring tree got four buffers (631.7 to
+726.4 ps). The lanes of columns 1 and 3, above their tap on the trunk, took no part.
+The port registers then sat within 23.1 ps (SS) and 29.3 ps (FF) of the mean, 712.0 and
+466.2 ps::
+
+  port_balance: at global route, slow corner, mean 712.0 ps, port registers at most 23.1 ps off, 0 over 58.8 ps
+  port_balance: at global route, fast corner, mean 466.2 ps, port registers at most 29.3 ps off, 0 over 58.8 ps
+
+Setup repair started from 231 endpoints under the 20 ps margin, the worst ``u_egress.u_port.count[1]``
+at -159.0 ps against the margin, and ended with one endpoint under it::
+
+       0* |       0 |       0 |        0 |      0 |     0 |    +0.0% | -159.009 |    -2408.2 |    -5558.0 |    231 | u_egress.u_port.count\[1\]$_SDFF_PN0_/D
+    final |       1 |     163 |       35 |      0 |     5 |    +0.0% |  -72.213 |    -1320.5 |      -72.2 |      1 | u_egress.u_port.read_pointer\[5\]\[1\]$_SDFF_PN0_/SI
+
+So every setup endpoint but one had at least 20 ps of slack at SS on the global route's
+parasitics, and the one left, the scan input of a read pointer copy, missed by 52.2 ps. Mode func
+of sign-off times SI pins against ``core_clk`` (``cwe_top_scan_paths.rst``), so this is a real
+miss for sign-off, left for the ECO on the routed database. Hold repair inserted 159 HB cells
+(975 in all with the tree's 816, against 1,505 in the rebuild with the chain tails) and met the
+10 ps margin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - global route, after its repair
+     - rebuild with the chain tails
+     - closure build
+   * - overflow, usage
+     - 0, 14.28%
+     - 0, 14.23%
+   * - mean insertion at SS / FF
+     - 675.7 / 435.5 ps
+     - 712.0 / 466.2 ps
+   * - port registers from the mean, SS / FF
+     - 22.7 / 56.2 ps
+     - 23.1 / 29.3 ps
+   * - setup WNS at SS, endpoints under 0
+     - -44.8 ps, 7 (behind ``egress_ready``)
+     - -52.2 ps, 1 (a scan input); every other endpoint +20 ps or more
+   * - hold cells (tree, then global route)
+     - 1,187, then 323
+     - 816, then 159
+   * - slew and capacitance repair
+     - no margin
+     - 768 buffers on 454 nets at 20%
+
+Detailed routing started on this database at 14 threads with ``make top-route NUM_CORES=14``.

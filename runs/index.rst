@@ -274,11 +274,33 @@ uncertainty, hold at the worst of SS and FF; a dash means the stage did not meas
    * - top rebuild with the chain tails
      - top
      - ``ab4e5e0`` (placement), ``90ff3da`` (tree), ``6b89a78`` (global route)
-     - detailed route, third pass (running)
+     - detailed route (0 violations); extracted: setup -0.1085 at SS (75 endpoints), hold -0.048 at SS, 384 slew pins; ECO not finished
      - -0.045 (``u_egress.u_port.read_pointer[3][1]``, 7 endpoints) at global route; -0.005 after the tree
      - -1.25
      - +0.010 (1,187 hold cells after the tree, 323 more at global route)
      - 0 (14.28%)
-     - 1,421 route markers after the third pass
+     - 0 route markers
      - mean insertion 617 ps (tree) and 676 ps (global route) at SS
-     - ``cwe_top_trunk.rst``
+     - ``cwe_top_trunk.rst``, ``cwe_top_closure.rst``
+   * - lane rebuilt from synthesis
+     - lane
+     - ``4931010``
+     - sign-off (SIGNOFF PASS), same figures as ``96b3302``
+     - +0.0876
+     - 0
+     - +0.0051
+     - 0
+     - 0 judged
+     - 5,003.8 (cells), 16,200 (die)
+     - ``cwe_top_closure.rst``
+   * - top closure build (egress read pointer retimed, 20 ps and 20% margins)
+     - top
+     - ``4931010`` (to the tree), ``29571b3`` (global route)
+     - global route; detailed route running
+     - -0.052 (one scan input) at global route, every other endpoint +0.020 or more; +0.007 after the tree
+     - -0.072 (against the 20 ps margin)
+     - +0.010 (816 hold cells after the tree, 159 more at global route)
+     - 0 (14.23%)
+     - -
+     - mean insertion 615 ps (tree) and 712 ps (global route) at SS
+     - ``cwe_top_closure.rst``

@@ -13,44 +13,52 @@ as a top level (`cwe_top`) that places a hardened lane partition (`cwe_lane`, 8 
 
 **Status: the lane is signed off; the top is not.**
 
-- The lane on the frozen outline (139.212 x 116.370 um) has SIGNOFF PASS on the build of commit
-  `96b3302` (28 checks; setup +87.6 ps at SS, hold +5.1 ps at FF, `runs/cwe_lane_route.rst`).
-  The top uses its views.
-- The top has a clock tree drawn from the floorplan (`runs/cwe_top_trunk.rst`) and a new power
-  grid (`runs/cwe_top_ir.rst`). A rebuild with the scan chains ending beside their ports is through
-  global routing (0 overflow, setup -44.8 ps on 7 endpoints) and was in detailed routing at this
-  commit, with 1,421 markers after its third pass; no build on the current flow has been routed
-  to the end or signed off. With the clock leaf nets at the default routing rule, the first pass
-  took 39 minutes at 14 threads, against 1 h 52 min at 8 threads with the rule on every clock net. The
-  top's only whole `signoff` run is on the layout of commit `58a1a96` (SIGNOFF FAIL, 21 checks
+- The lane on the frozen outline (139.212 x 116.370 um) has SIGNOFF PASS (28 checks; setup
+  +87.6 ps at SS, hold +5.1 ps at FF). It was rebuilt from synthesis at commit `4931010` with
+  `make lane-views NUM_CORES=8` and gave the same figures as its signed build of `96b3302`
+  (`runs/cwe_lane_route.rst`, `runs/cwe_top_closure.rst`). The top uses its views.
+- The top's closure build (`runs/cwe_top_closure.rst`), with the egress read pointer retimed and
+  20 ps setup and 20% slew margins in its repair, is through global routing: no overflow, every
+  setup endpoint at SS but one with 20 ps or more, the one left a scan input at -52.2 ps, hold met
+  with 975 HB cells, port registers within 23.1 ps (SS) and 29.3 ps (FF) of the mean. Its stages to
+  the tree ran at commit `4931010` and its global route at `29571b3`. Its detailed route was
+  running when this commit was made; no build on the current flow has been routed, repaired by
+  the ECO and signed off.
+- The previous build (the rebuild with the chain tails) routed to zero violations; extracted, it
+  missed setup by 108.5 ps at SS through the eight read pointer copies behind `egress_ready`,
+  which is why the egress port was retimed. Its ECO was not finished, and its database was lost
+  with the machine's build folder.
+- The top's only whole `signoff` run is on the layout of commit `58a1a96` (SIGNOFF FAIL, 21 checks
   pass, `runs/cwe_top_signoff.rst`), and the rows of `signoff/pending` that name the top still
   hold that run's figures.
 
 RTL freeze: the RTL is frozen at commit `3871b35`. From there on an RTL change needs a reason from
-a report, a review or a failing test, given in its commit. Since then only the lane's assertions
-changed (commit `9f4946e`, for the top's gate-level runs).
+a report, a review or a failing test, given in its commit. Since then the lane's assertions
+changed (commit `9f4946e`, for the top's gate-level runs), and the egress port's read pointer
+copies count a registered copy of the read (commit `4931010`), because the routed top missed setup
+by 108.5 ps at SS on them.
 
 Targets and results
 -------------------
 
 Each figure names its run. The top's "tree" and "global route" figures are the flow's own, on
-placement and global-route parasitics, from the rebuild with the chain tails (synthesis to placement at
-commit `ab4e5e0`, tree at `90ff3da`, global route at `6b89a78`; `runs/cwe_top_trunk.rst`,
-sections Rebuild with the chain tails and Global route of the rebuild).
+placement and global-route parasitics, from the closure build (synthesis to the tree at commit
+`4931010`, global route at `29571b3`; `runs/cwe_top_closure.rst`). The lane's figures come from its
+`signoff` run on the build of commit `4931010`, which repeated those of `96b3302`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 850 MHz at SS, 5% OCV, 35/8 ps uncertainty | lane: setup +0.0876 ns at SS, hold +0.0051 ns at FF (`signoff`, SIGNOFF PASS, build of `96b3302`); top, tree: setup -4.8 ps (a clock gate enable in the egress lane slice, 2 endpoints), hold +10 ps margin; top, global route after its repair: setup -44.8 ps (`u_egress.u_port.read_pointer[3][1]`, 7 endpoints, all behind `egress_ready`), hold +10 ps margin with 323 more cells; top, last routed layout: setup -446.6 ps, hold -310.6 ps | `runs/cwe_lane_route.rst`, `runs/cwe_top_trunk.rst`, `runs/cwe_top_signoff.rst` |
-| clock insertion, port skew | port registers within 5% of the period of the mean | top, tree: mean 617.4 ps at SS and 390.9 ps at FF, port registers within 21.2 ps (SS) and 45.8 ps (FF); global route: mean 675.7 / 435.5 ps, port registers within 22.7 / 56.2 ps, none over 58.8; last routed layout: up to 243 ps | `runs/cwe_top_trunk.rst` |
-| hold repair | (cell count) | top: 1,187 hold cells after the tree and 323 more at global route, against 2,889 and 583 with the tree builder's own tree | `runs/cwe_top_trunk.rst` |
-| I/O budgets | 470 ps ingress and egress, 5 ns ring | reset-gated handshakes timed over two cycles (design review D4); the ingress paths meet at the tree; last routed layout missed by up to 447 ps | `runs/cwe_top_trunk.rst`, `runs/cwe_top_route.rst` |
+| core clock | 850 MHz at SS, 5% OCV, 35/8 ps uncertainty | lane: setup +0.0876 ns at SS, hold +0.0051 ns at FF (`signoff`, SIGNOFF PASS); top, tree: setup +7.0 ps at SS (1 endpoint under the 20 ps margin), hold +10 ps margin; top, global route after its repair: setup -52.2 ps on 1 endpoint (`u_egress.u_port.read_pointer[5][1]` SI), every other endpoint +20 ps or more, hold +10 ps margin; top, last signed-off layout (`58a1a96`): setup -446.6 ps, hold -310.6 ps | `runs/cwe_lane_route.rst`, `runs/cwe_top_closure.rst`, `runs/cwe_top_signoff.rst` |
+| clock insertion, port skew | 600 ps at SS, allowed to rise by 50; port registers within 5% of the period of the mean | top, tree: mean 615.3 ps at SS and 399.0 ps at FF, port registers within 33.0 ps (SS) and 25.1 ps (FF); global route: mean 712.0 / 466.2 ps, port registers within 23.1 / 29.3 ps, none over 58.8; the mean at global route is 62 ps over the allowed 650; last signed-off layout: up to 243 ps | `runs/cwe_top_closure.rst` |
+| hold repair | (cell count) | top: 816 hold cells after the tree and 159 more at global route, against 1,187 and 323 in the rebuild with the chain tails | `runs/cwe_top_closure.rst` |
+| I/O budgets | 470 ps ingress and egress, 5 ns ring | reset-gated handshakes timed over two cycles (design review D4); the ingress and egress paths meet with 20 ps in hand at global route; last signed-off layout missed by up to 447 ps | `runs/cwe_top_closure.rst`, `runs/cwe_top_route.rst` |
 | throughput | at most 4,700 cycles per block | 4,671 (worst of workload 4,671, random 4,636, dictionary 4,378) | top testbench, `runs/throughput.rst` |
 | hash to compare | at most 6 cycles | 5 for every position | `make check-latency` |
 | SLVT share | at most 28% per level | lane 8.4% (build of `96b3302`); top 10.6% placed | `make check-slvt`, top placement report |
 | lane outline | about 1:1.2, 52% start | 139.212 x 116.370 um (1.2 wide to 1 high), 52.16% start | `make check-lane-floorplan` |
 | top outline | about 2:1, channels at most 12 um | 604.848 x 294.740 um (2.05:1), channels 11.988 um | `make check-top-floorplan` |
 | memory | no `fakeram_256x64` | none at either level | `make check-memory` |
-| cells | about 224,000 and 80 macros | 318,479 synthesized (8 x 37,141 + 21,351) and 80 macros, a corrected estimate with its reason in the specification (Levels, Size) | `runs/sizing.rst` |
+| cells | about 224,000 and 80 macros | 318,429 synthesized (8 x 37,141 + 21,301, `signoff --only size` on the closure build) and 80 macros, a corrected estimate with its reason in the specification (Levels, Size) | `runs/sizing.rst` |
 | scan | full scan, every chain flushed | lane 2 chains of 2,504 and 2,505 flops; top 16 chains with their tails, flushed on the rebuild's placement | `make check-scan` |
 | IR drop | 1.0% lane, 2.0% top | lane 0.91% VDD, 0.80% VSS (`signoff`, build of `96b3302`); top, new grid, own estimate on a global route: VDD 1.71%, VSS 1.77%; last sign-off: 6.96% and 9.18% | `runs/cwe_top_ir.rst` |
 | power | activity of the workload | lane 61.3 mW (build of `96b3302`), top 503.4 mW with its lanes, at TT | `signoff` |
@@ -72,14 +80,13 @@ Open, each with its row in `signoff/pending` where it has a figure:
 
 - the lane's hold slack of 5.1 ps at FF, within the 4 to 6 ps by which flat timing reads a
   block's hold worse; the top's flat check judges it;
-- the top on the current flow: detailed routing to zero violations, extraction, the ECO stage
-  and a whole `signoff` run. The rebuild's tree and global route are measured
-  (`runs/cwe_top_trunk.rst`): global route has no overflow, and setup misses by 44.8 ps on 7
-  endpoints behind `egress_ready` (the egress read pointer copies and beat count). Its detailed
-  route was in progress at this commit (15,304 markers after the first pass, 1,954 after the second
-  and 1,421 after the third, at 14 threads).
-  The east half of the trunk arrives about 25 ps after the west at global route, and every tap is
-  delayed to the latest; routing the trunk alone on M6 and M7 did not converge in global routing;
+- the top on the current flow: detailed routing of the closure build, extraction, the ECO stage
+  and a whole `signoff` run. At global route one scan input misses setup by 52.2 ps at SS, which
+  mode func of sign-off counts (`runs/cwe_top_scan_paths.rst`), and the mean clock insertion is
+  712.0 ps at SS against the specification's 600 ps allowed to rise by 50: the trunk's wires at
+  global route moved the taps apart by up to 87 ps, and every tap was brought to the latest;
+- the branch balance after the tree hangs the four lanes of columns 1 and 3 above their tap, on
+  the trunk, where the tap balance at global route cannot move them;
 - on the last routed top (`58a1a96`): setup, hold, port skew, slew, routing, DRC, LVS and IR drop,
   whose figures stay in `signoff/pending` until the new top is signed off;
 - flat timing across the hierarchy, which needs the routed top;
