@@ -164,4 +164,62 @@ miss for sign-off, left for the ECO on the routed database. Hold repair inserted
      - no margin
      - 768 buffers on 454 nets at 20%
 
-Detailed routing started on this database at 14 threads with ``make top-route NUM_CORES=14``.
+
+Detailed route
+~~~~~~~~~~~~~~
+
+``make top-route NUM_CORES=14`` routed it to zero violations in 58 minutes (1 h 58 min of
+processor time a pass less than the rebuild with the chain tails, whose step took 3 h 16 min)::
+
+  [INFO DRT-0199]   Number of violations = 13984.
+  [INFO DRT-0199]   Number of violations = 1996.
+  [INFO DRT-0199]   Number of violations = 1320.
+  [INFO DRT-0199]   Number of violations = 40.
+  [INFO DRT-0199]   Number of violations = 4.
+  [INFO DRT-0199]   Number of violations = 4.
+  [INFO DRT-0199]   Number of violations = 0.
+  Elapsed time: 58:16.25[h:]min:sec. CPU time: user 40176.98 sys 1071.30 (1179%). Peak memory: 17772076KB.
+
+Total wire length 615,865 um, 338,478 vias. The flow's final report (``6_report.log``) then passed
+its supply connectivity (``All shapes on net VDD are connected``), with no cell turned against its
+row, and timed the extracted design::
+
+  final slow setup_wns_ps -108.7
+  final slow setup_tns_ps -3617.8
+  final slow hold_wns_ps -62.1
+  final fast setup_wns_ps 140.4
+  final fast hold_wns_ps -33.5
+
+The worst setup endpoints moved to the ingress side: ``u_ingress.u_port.position[5]`` at -108.7 ps,
+``position[7]`` at -89.6 ps and the CRC check's ``beat_crc_high`` bits at -76 to -82 ps, all of
+which had 20 ps or more at global route. The worst hold endpoints are scan inputs and lane
+handshake flops of the west lanes (``g_lane[1].u_queue.head_ref_flag`` SI at -62.1 ps,
+``u_ingress.u_check.check_lane[4]`` at -54.6 ps). Routing moved these paths by 100 to 130 ps
+against the global route's estimate; the cause is not yet read from the paths.
+
+ECO on the routed database
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make top-eco NUM_CORES=14``. The first run stopped in the slew repair::
+
+  [ERROR RSZ-0074] Failed to build tree from global routes for pin 'u_egress.g_lane\[2\].u_lane.hold_data\[84\]$_DFF_P_/QN' and net '_01593_' at grid (432345, 158175): found route to 1 pins, expected 2
+
+The net has three pins in one column of global route cells, and its eight guides join them. A
+second run that routed the design globally again before the repair stopped at the same net, so
+the guides were not stale. The ECO now leaves such a net out of the repair (``set_dont_touch``),
+names it, and runs the repair again, at most ten times. The third run left out that one net::
+
+  eco before slow: setup_wns -108.7, setup_tns -3617.8, hold_wns -62.1, hold_tns -1061.3 ps
+  eco before fast: setup_wns 139.2, setup_tns 0.0, hold_wns -33.5, hold_tns -698.5 ps
+  eco before: 111 setup and 58 hold endpoints failing, 152 slew and 0 capacitance violations, parasitics extracted
+  [INFO RSZ-0038] Inserted 40 buffers in 115 nets.
+  eco: 1 nets left out of the repair for RSZ-0074: _01593_
+      final |       0 |      99 |        7 |      0 |     3 |    +0.0% |   20.103 |    -1129.3 |        0.0 |      0 | u_egress.u_format.stage1_data\[25\]$_DFF_P_/D
+  [INFO RSZ-0032] Inserted 25 hold buffers.
+  eco repaired slow: setup_wns 20.1, setup_tns 0.0, hold_wns 10.0, hold_tns 0.0 ps
+  eco repaired fast: setup_wns 167.1, setup_tns 0.0, hold_wns 10.0, hold_tns 0.0 ps
+  eco repaired: 0 setup and 0 hold endpoints failing, 5 slew and 0 capacitance violations, parasitics extracted, with global route estimates on the changed nets
+  eco: 618 new, resized or moved cells, wires of 3208 nets destroyed (1010 nets beside them)
+
+These figures count the changed nets on global route estimates. The rerouted and extracted design
+is timed again by the eco variant's final report below.

@@ -126,7 +126,26 @@ if {![grt::have_routes]} {
 }
 est::set_parasitics_src detailed_routing
 log_cmd global_route -start_incremental
-repair_design_helper
+# On the closure build the resizer stopped with RSZ-0074 on a net of three pins within one column
+# of global route cells ("found route to 1 pins, expected 2"), with the global route built anew as
+# well. Such a net is left out of the repair (set_dont_touch), named in the log, and the repair
+# runs again, at most ten times; sign-off judges those nets' slew and capacitance as any other.
+set untouched {}
+while {1} {
+  utl::teeStringBegin
+  set failed [catch {repair_design_helper} message]
+  set repair_log [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  if {![regexp {RSZ-0074\][^\n]*? net '([^']+)'} $repair_log line net_name] || [llength $untouched] >= 10} {
+    error $message
+  }
+  lappend untouched $net_name
+  set_dont_touch [get_nets [string map {[ \\[ ] \\]} $net_name]]
+  utl::warn FLW 6 "eco: RSZ-0074 on net $net_name, left out of the repair, which runs again"
+}
+utl::report "eco: [llength $untouched] nets left out of the repair for RSZ-0074: [join $untouched {, }]"
 # Removing a buffer on the routed design merges two nets, of which the incremental global route
 # holds only one, and repair_timing then stops with GRT-0013. Buffers stay in the ECO.
 set ::env(SKIP_BUFFER_REMOVAL) 1

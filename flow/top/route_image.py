@@ -1,4 +1,6 @@
-# Picture of the routed top from its GDS: the lanes' and the top's metal, M2 to M9
+# Picture of the routed top from its GDS: the lanes' and the top's signal metal, M2 to M6. The
+# power straps on M7 to M9 cover the whole die and are left out, as are the names of the memory
+# macros, which have no layout, so that lanes, spine, channels and north strip show at README size.
 import os
 
 import pya
@@ -9,8 +11,7 @@ view.clear_layers()
 
 # Layer numbers of the platform's GDS map, lower metal pale so that the upper layers show
 layers = [
-    (20, 0xD8D8D8), (30, 0xC8C8E8), (40, 0xB0C8E8), (50, 0x88B0E0),
-    (60, 0x70A070), (70, 0xD08040), (80, 0xB05050), (90, 0x804080),
+    (20, 0xE4E4E4), (30, 0xC8D4EC), (40, 0x9CB8E0), (50, 0x6C9CD8), (60, 0x60A060),
 ]
 for number, colour in layers:
     node = pya.LayerPropertiesNode()
@@ -22,6 +23,9 @@ for number, colour in layers:
 
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
+view.set_config("text-visible", "false")
+view.set_config("cell-box-visible", "false")
+view.set_config("ghost-cells-visible", "false")
 view.max_hier()
 view.zoom_fit()
 view.save_image(os.environ["TOP_IMAGE"], 1200, 600)
