@@ -168,8 +168,8 @@ miss for sign-off, left for the ECO on the routed database. Hold repair inserted
 Detailed route
 ~~~~~~~~~~~~~~
 
-``make top-route NUM_CORES=14`` routed it to zero violations in 58 minutes (1 h 58 min of
-processor time a pass less than the rebuild with the chain tails, whose step took 3 h 16 min)::
+``make top-route NUM_CORES=14`` routed it to zero violations in 58 minutes, against 3 h 16 min
+for the rebuild with the chain tails at the same thread count::
 
   [INFO DRT-0199]   Number of violations = 13984.
   [INFO DRT-0199]   Number of violations = 1996.
