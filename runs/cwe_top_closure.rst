@@ -223,3 +223,50 @@ names it, and runs the repair again, at most ten times. The third run left out t
 
 These figures count the changed nets on global route estimates. The rerouted and extracted design
 is timed again by the eco variant's final report below.
+
+The ECO's detailed route took 48 minutes (20,381 markers after its first pass, 0 after the
+eighth), with 615,999 um of wire and 348,045 vias. The eco variant's final report extracted the
+repaired design again (``eco/6_report.log``)::
+
+  final slow setup_wns_ps -113.8
+  final slow setup_tns_ps -1960.1
+  final slow hold_wns_ps 0.6
+  final fast setup_wns_ps 149.6
+  final fast hold_wns_ps 7.9
+
+Hold is met at both corners. Setup is not: the same ingress endpoints are back, at -113.8 ps
+(``u_ingress.u_port.position[5]``), -104.9 and -102.4 ps (``position[3]``, ``position[8]``) and
+-67 to -76 ps (``u_ingress.u_check.beat_crc_high`` bits). The repair had judged the nets that it
+changed on global route estimates and put them at +20 ps; extracted after routing they are 130 ps
+slower. Global route, the ECO's estimates and the extraction thus disagree by 100 to 130 ps on
+these paths alone, while the rest of the design holds its margin. These endpoints are reached
+from the ingress pins within their 470 ps budget, along the north strip, where the port buses run
+side by side; coupling between them, which the global route estimate leaves out, is the first
+cause to check, followed by the layers that the router gave these nets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - closure build, flow's constraints
+     - global route, after repair
+     - routed, extracted
+     - after the ECO, extracted
+   * - setup WNS at SS (ps), endpoints failing
+     - -52.2, 1
+     - -108.7, 111
+     - -113.8 (TNS -1,960.1)
+   * - hold WNS at SS / FF (ps)
+     - +10 / +10 margin
+     - -62.1 / -33.5 (58 endpoints)
+     - +0.6 / +7.9
+   * - slew violations
+     - 0 after repair
+     - 152
+     - 5 on the ECO's estimates
+   * - route markers
+     - 0 overflow
+     - 0
+     - 0
+
+The routed picture (``cwe_top_route.png``) is drawn from the eco variant's GDS with the signal
+metal only (M2 to M6).

@@ -295,12 +295,12 @@ uncertainty, hold at the worst of SS and FF; a dash means the stage did not meas
      - ``cwe_top_closure.rst``
    * - top closure build (egress read pointer retimed, 20 ps and 20% margins)
      - top
-     - ``4931010`` (to the tree), ``29571b3`` (global route)
-     - global route; detailed route running
-     - -0.052 (one scan input) at global route, every other endpoint +0.020 or more; +0.007 after the tree
-     - -0.072 (against the 20 ps margin)
-     - +0.010 (816 hold cells after the tree, 159 more at global route)
+     - ``4931010`` (to the tree), ``29571b3`` (global and detailed route), ``6612917`` (ECO)
+     - ECO on the routed database, extracted; sign-off running
+     - -0.1138 after the ECO (ingress ``position[5]``); -0.1087 routed before it; -0.052 at global route
+     - -1.960 after the ECO
+     - +0.0006 at SS, +0.0079 at FF after the ECO (25 ECO hold cells)
      - 0 (14.23%)
-     - -
+     - 0 route markers after the route and after the ECO
      - mean insertion 615 ps (tree) and 712 ps (global route) at SS
      - ``cwe_top_closure.rst``

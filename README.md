@@ -18,12 +18,14 @@ as a top level (`cwe_top`) that places a hardened lane partition (`cwe_lane`, 8 
   `make lane-views NUM_CORES=8` and gave the same figures as its signed build of `96b3302`
   (`runs/cwe_lane_route.rst`, `runs/cwe_top_closure.rst`). The top uses its views.
 - The top's closure build (`runs/cwe_top_closure.rst`), with the egress read pointer retimed and
-  20 ps setup and 20% slew margins in its repair, is through global routing: no overflow, every
-  setup endpoint at SS but one with 20 ps or more, the one left a scan input at -52.2 ps, hold met
-  with 975 HB cells, port registers within 23.1 ps (SS) and 29.3 ps (FF) of the mean. Its stages to
-  the tree ran at commit `4931010` and its global route at `29571b3`. Its detailed route was
-  running when this commit was made; no build on the current flow has been routed, repaired by
-  the ECO and signed off.
+  20 ps setup and 20% slew margins in its repair, is routed to zero violations (58 minutes at 14
+  threads) and repaired by the scripted ECO, rerouted to zero violations. Extracted after the ECO,
+  hold is met (+0.6 ps at SS, +7.9 ps at FF) and setup is not: -113.8 ps at SS on ingress paths
+  (`u_ingress.u_port.position[5]`, the CRC check's `beat_crc_high` bits) that had 20 ps in hand
+  at global route and that the ECO's estimates put at +20 ps; the routed wires along the north
+  strip are 100 to 130 ps slower than either estimate. Its stages to the tree ran at commit
+  `4931010`, global and detailed route at `29571b3`, the ECO at `6612917`. A whole `signoff` run
+  on the ECO's database was running when this commit was made.
 - The previous build (the rebuild with the chain tails) routed to zero violations; extracted, it
   missed setup by 108.5 ps at SS through the eight read pointer copies behind `egress_ready`,
   which is why the egress port was retimed. Its ECO was not finished, and its database was lost
@@ -42,16 +44,17 @@ Targets and results
 -------------------
 
 Each figure names its run. The top's "tree" and "global route" figures are the flow's own, on
-placement and global-route parasitics, from the closure build (synthesis to the tree at commit
-`4931010`, global route at `29571b3`; `runs/cwe_top_closure.rst`). The lane's figures come from its
+placement and global-route parasitics, and its "after the ECO" figures the final report's on the
+extracted layout, from the closure build (synthesis to the tree at commit `4931010`, global and
+detailed route at `29571b3`, ECO at `6612917`; `runs/cwe_top_closure.rst`). The lane's figures come from its
 `signoff` run on the build of commit `4931010`, which repeated those of `96b3302`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 850 MHz at SS, 5% OCV, 35/8 ps uncertainty | lane: setup +0.0876 ns at SS, hold +0.0051 ns at FF (`signoff`, SIGNOFF PASS); top, tree: setup +7.0 ps at SS (1 endpoint under the 20 ps margin), hold +10 ps margin; top, global route after its repair: setup -52.2 ps on 1 endpoint (`u_egress.u_port.read_pointer[5][1]` SI), every other endpoint +20 ps or more, hold +10 ps margin; top, last signed-off layout (`58a1a96`): setup -446.6 ps, hold -310.6 ps | `runs/cwe_lane_route.rst`, `runs/cwe_top_closure.rst`, `runs/cwe_top_signoff.rst` |
+| core clock | 850 MHz at SS, 5% OCV, 35/8 ps uncertainty | lane: setup +0.0876 ns at SS, hold +0.0051 ns at FF (`signoff`, SIGNOFF PASS); top, tree: setup +7.0 ps at SS (1 endpoint under the 20 ps margin), hold +10 ps margin; top, global route after its repair: setup -52.2 ps on 1 endpoint (`u_egress.u_port.read_pointer[5][1]` SI), every other endpoint +20 ps or more, hold +10 ps margin; top, after the ECO: setup -113.8 ps at SS (ingress `position[5]`), hold +0.6 ps at SS and +7.9 ps at FF; top, last signed-off layout (`58a1a96`): setup -446.6 ps, hold -310.6 ps | `runs/cwe_lane_route.rst`, `runs/cwe_top_closure.rst`, `runs/cwe_top_signoff.rst` |
 | clock insertion, port skew | 600 ps at SS, allowed to rise by 50; port registers within 5% of the period of the mean | top, tree: mean 615.3 ps at SS and 399.0 ps at FF, port registers within 33.0 ps (SS) and 25.1 ps (FF); global route: mean 712.0 / 466.2 ps, port registers within 23.1 / 29.3 ps, none over 58.8; the mean at global route is 62 ps over the allowed 650; last signed-off layout: up to 243 ps | `runs/cwe_top_closure.rst` |
-| hold repair | (cell count) | top: 816 hold cells after the tree and 159 more at global route, against 1,187 and 323 in the rebuild with the chain tails | `runs/cwe_top_closure.rst` |
-| I/O budgets | 470 ps ingress and egress, 5 ns ring | reset-gated handshakes timed over two cycles (design review D4); the ingress and egress paths meet with 20 ps in hand at global route; last signed-off layout missed by up to 447 ps | `runs/cwe_top_closure.rst`, `runs/cwe_top_route.rst` |
+| hold repair | (cell count) | top: 816 hold cells after the tree, 159 more at global route and 25 in the ECO, against 1,187 and 323 in the rebuild with the chain tails | `runs/cwe_top_closure.rst` |
+| I/O budgets | 470 ps ingress and egress, 5 ns ring | reset-gated handshakes timed over two cycles (design review D4); at global route the ingress and egress paths meet with 20 ps in hand; after the ECO, extracted, ingress paths miss by up to 113.8 ps at SS | `runs/cwe_top_closure.rst` |
 | throughput | at most 4,700 cycles per block | 4,671 (worst of workload 4,671, random 4,636, dictionary 4,378) | top testbench, `runs/throughput.rst` |
 | hash to compare | at most 6 cycles | 5 for every position | `make check-latency` |
 | SLVT share | at most 28% per level | lane 8.4% (build of `96b3302`); top 10.6% placed | `make check-slvt`, top placement report |
@@ -80,11 +83,11 @@ Open, each with its row in `signoff/pending` where it has a figure:
 
 - the lane's hold slack of 5.1 ps at FF, within the 4 to 6 ps by which flat timing reads a
   block's hold worse; the top's flat check judges it;
-- the top on the current flow: detailed routing of the closure build, extraction, the ECO stage
-  and a whole `signoff` run. At global route one scan input misses setup by 52.2 ps at SS, which
-  mode func of sign-off counts (`runs/cwe_top_scan_paths.rst`), and the mean clock insertion is
-  712.0 ps at SS against the specification's 600 ps allowed to rise by 50: the trunk's wires at
-  global route moved the taps apart by up to 87 ps, and every tap was brought to the latest;
+- the top on the current flow: setup at SS after the ECO, -113.8 ps on the ingress paths along the
+  north strip, where routed wires are 100 to 130 ps slower than the global route's and the ECO's
+  estimates; the whole `signoff` run on the ECO's database; the mean clock insertion of 712.0 ps at
+  SS at global route, against the specification's 600 ps allowed to rise by 50 (the trunk's
+  wires moved the taps apart by up to 87 ps, and every tap was brought to the latest);
 - the branch balance after the tree hangs the four lanes of columns 1 and 3 above their tap, on
   the trunk, where the tap balance at global route cannot move them;
 - on the last routed top (`58a1a96`): setup, hold, port skew, slew, routing, DRC, LVS and IR drop,
