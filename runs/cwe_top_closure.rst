@@ -270,3 +270,23 @@ cause to check, followed by the layers that the router gave these nets.
 
 The routed picture (``cwe_top_route.png``) is drawn from the eco variant's GDS with the signal
 metal only (M2 to M6).
+
+Sign-off on the ECO's database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/cwe_top.toml -j 10`` with every check but drc, and drc alone at ``-j 4``
+beside it, started on the eco variant's database. The first checks to end::
+
+  PASS  structure    7 of 7 items passed, 42 s
+  PASS  crossings    7 of 7 items passed, 101 s
+  PASS  equiv        6 of 6 items passed, 111 s
+  PASS  placement    4 of 4 items passed, 122 s
+  PASS  gatesim      24 of 24 items passed, 134 s
+  PASS  rtl          7 of 7 items passed, 394 s
+  FAIL  lvs          7 of 8 items passed, 540 s
+          fail pending/shorts: nothing fails under the pending row cwe_top:lvs:shorts: remove the row
+
+The LVS comparison is clean (the kit has no LVS deck, and the check traces the GDS's metal to the
+cells' pins), so the row for the 46 shorts of the old layout is removed. The RTL comparison pairs
+and proves every register. The timing, clock, electrical, power, drop and DRC checks had not ended
+when this section was written.
