@@ -290,3 +290,46 @@ The LVS comparison is clean (the kit has no LVS deck, and the check traces the G
 cells' pins), so the row for the 46 shorts of the old layout is removed. The RTL comparison pairs
 and proves every register. The timing, clock, electrical, power, drop and DRC checks had not ended
 when this section was written.
+
+Cause of the ingress misses
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The final report's worst-path picture of the eco variant shows the path to ``position[5]``
+leaving the north strip above lane 0, running down the channel to the spine and back up. Read from
+the ECO's database, ``u_ingress.u_port.ready_delayed`` and ``pin_valid`` (north strip, y 281 um)
+drive an OR gate, ``_29068_``, and a NOR gate, ``_29079_``, that stood in the spine at y 157 um;
+the OR feeds six spine gates and, through two ``BUFx12f`` wire buffers back up the channel, three
+gates of the position counter in the north strip. ``regions.tcl`` joined a gate to the north strip
+only when it fed nothing but north cells, so every gate that serves both sides stayed in the spine,
+and the north path through it crossed the upper row of lanes twice, about 250 um of wire that the
+global route and the ECO's estimates undercounted.
+
+``regions.tcl`` now also joins a gate that only north cells feed when one of its loads is a north
+cell. A trial placement from the closure build's synthesis, in a scratch work folder at 4 threads
+(``make top-place TOP_WORK=build/top_trial NUM_CORES=4``), joined 58 such gates::
+
+  North strip: 1609 gates between north cells join them
+  North strip: 58 gates fed by north cells that also feed one join them
+  Fence north_strip: 3094 cells in (1.08, 278.64, 603.72, 293.49)
+
+Both gates then sit beside their registers (``_29068_`` at (124.7, 282.4) um), and the placement
+report (ideal clocks, placement estimate) compares so:
+
+.. list-table::
+   :header-rows: 1
+
+   * - placement report
+     - closure build
+     - trial with the joined gates
+   * - setup WNS, TNS at SS (ps)
+     - -263.1, -2,565.5
+     - -198.5, -603.5
+   * - worst ``beat_crc_high`` arrival (ps)
+     - 1,128.7
+     - 1,103.9
+   * - north strip utilization
+     - 8.7%
+     - 8.7%
+
+The worst endpoint at placement in both is the ``egress_valid`` output, which the port budgets
+measure only after the tree. The trial build was continued to global route; it has not been routed.

@@ -101,6 +101,40 @@ dict for {name inst} $fed_by_north {
 }
 utl::report "North strip: $joined gates between north cells join them"
 
+# A gate that only north cells feed and that feeds a north cell as well as spine cells joins them
+# too. Left in the spine, such a gate put a round trip across the upper row of lanes on a north
+# path: on the closure build the OR of the ingress port's pin_valid and ready_delayed sat in the
+# spine, and position[5] missed setup by 113.8 ps after routing. Such a gate is taken only when one
+# of its loads is a north cell, so the spine's cones that the port registers feed stay there.
+set reaching 0
+set added 1
+while {$added} {
+  set added 0
+  dict for {name inst} $fed_by_north {
+    if {[dict exists $north_cells $name]} {
+      continue
+    }
+    set feeds_north 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        if {[$other isInputSignal] && [dict exists $north_cells [[$other getInst] getName]]} {
+          set feeds_north 1
+        }
+      }
+    }
+    if {$feeds_north} {
+      dict set north_cells $name $inst
+      incr reaching
+      incr added
+    }
+  }
+}
+utl::report "North strip: $reaching gates fed by north cells that also feed one join them"
+
 # Fences: port registers in the north strip, every other cell of the top in the spine. Lane rows,
 # channels and margins keep their rows but get no cell, since every cell belongs to a fence. (Placement
 # blockages there would make the global placer count them into each fence's area and stop.)
