@@ -333,3 +333,19 @@ report (ideal clocks, placement estimate) compares so:
 
 The worst endpoint at placement in both is the ``egress_valid`` output, which the port budgets
 measure only after the tree. The trial build was continued to global route; it has not been routed.
+
+Sign-off's timing on the ECO's database, mode func at SS (``build/signoff/top_layout/timing/func/SS``,
+read while the run went on)::
+
+  -0.1138   slack (VIOLATED)      setup, u_ingress.u_port.position[5]
+   0.0006   slack (MET)           hold
+  wire11722/A    0.320000    0.526486   -0.206486 (VIOLATED)
+
+Setup and hold equal the flow's final report of the eco variant. 155 pins break the 320 ps slew
+limit at SS (90 at TT), up to 526 ps, and 128 of them are inputs of the resizer's wire buffers
+(``wire*``), that is, the far ends of long nets that the repair had already split, such as the pair
+``wire16434`` (spine) and ``wire16433`` (north strip) on the path above. The ECO's repair saw 5 on
+its estimates. Nets that run between the spine and the north strip through the 12 um channels are
+thus slower and weaker after routing than every estimate before it; the fence rule above removes
+the round trips of the gates that serve both sides, and the spacing of the wire buffers on the
+remaining long nets is the next thing to read.
