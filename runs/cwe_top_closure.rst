@@ -349,3 +349,15 @@ its estimates. Nets that run between the spine and the north strip through the 1
 thus slower and weaker after routing than every estimate before it; the fence rule above removes
 the round trips of the gates that serve both sides, and the spacing of the wire buffers on the
 remaining long nets is the next thing to read.
+
+Later checks of the same run::
+
+  PASS  power        5 of 5 items passed, 3372 s
+  PASS  grid         7 of 7 items passed, 3625 s
+  FAIL  ir           2 of 3 items passed, 3817 s
+          fail pending/drop/*: nothing fails under the pending row cwe_top:ir:drop/*: remove the row
+  PASS  macros       7 of 7 items passed, 3817 s
+
+The static drop (``ir/VDD.log``, ``ir/VSS.log``, 390 bump points a rail) is 1.82% on VDD and 1.70%
+on VSS, under the 2.0% at the top, on the grid of commit ``6fe20e4`` (``cwe_top_ir.rst``), whose
+own estimate on a global route had read 1.71% and 1.77%. The pending row for the drop is removed.

@@ -27,7 +27,8 @@ as a top level (`cwe_top`) that places a hardened lane partition (`cwe_lane`, 8 
   `4931010`, global and detailed route at `29571b3`, the ECO at `6612917`. A whole `signoff` run
   on the ECO's database was running when this commit was made; of its checks, structure,
   crossings, equiv, placement, gatesim (24 runs) and rtl had passed, and lvs had passed every item
-  but the stale pending row for shorts, now removed.
+  but the stale pending row for shorts, now removed; later power, grid, macros and ir passed, the
+  drop at 1.82% (VDD) and 1.70% (VSS) against 2.0%, so the IR row is removed too.
 - The previous build (the rebuild with the chain tails) routed to zero violations; extracted, it
   missed setup by 108.5 ps at SS through the eight read pointer copies behind `egress_ready`,
   which is why the egress port was retimed. Its ECO was not finished, and its database was lost
@@ -65,7 +66,7 @@ detailed route at `29571b3`, ECO at `6612917`; `runs/cwe_top_closure.rst`). The 
 | memory | no `fakeram_256x64` | none at either level | `make check-memory` |
 | cells | about 224,000 and 80 macros | 318,429 synthesized (8 x 37,141 + 21,301, `signoff --only size` on the closure build) and 80 macros, a corrected estimate with its reason in the specification (Levels, Size) | `runs/sizing.rst` |
 | scan | full scan, every chain flushed | lane 2 chains of 2,504 and 2,505 flops; top 16 chains with their tails, flushed on the rebuild's placement | `make check-scan` |
-| IR drop | 1.0% lane, 2.0% top | lane 0.91% VDD, 0.80% VSS (`signoff`, build of `96b3302`); top, new grid, own estimate on a global route: VDD 1.71%, VSS 1.77%; last sign-off: 6.96% and 9.18% | `runs/cwe_top_ir.rst` |
+| IR drop | 1.0% lane, 2.0% top | lane 0.91% VDD, 0.80% VSS (`signoff`, build of `96b3302`); top 1.82% VDD, 1.70% VSS (`signoff` ir check on the closure build's ECO database, 390 bump points a rail) | `runs/cwe_top_closure.rst`, `runs/cwe_top_ir.rst` |
 | power | activity of the workload | lane 61.3 mW (build of `96b3302`), top 503.4 mW with its lanes, at TT | `signoff` |
 | RTL comparison | every register paired and equal | top: `rtl` and `equiv` pass on the closure build's ECO database (7 of 7 and 6 of 6 items, sign-off run in progress at this commit) | `runs/cwe_top_closure.rst` |
 | mutants, coverage | 26/30 and 14/20 caught, 90% lines and branches | lane 28/30, 16/20, 99.7%/99.7%; top 29/30, 18/20, 99.8%/99.5% | `runs/mutants.rst`, `signoff --only coverage,mutants` |
