@@ -654,9 +654,9 @@ These adjustments follow the tree:
   a chain of buffers at the ring tree's root makes the two trees equally long. In mode func the
   two clocks are asynchronous and the chain costs only latency.
 
-Clock nets above the leaves are routed at twice the spacing on M4 to M7 and twice the width on
-M6 and M7. Leaf nets, which reach the registers, and the nets into a lane's clock pin keep the
-default rule: on every clock net the rule cost the detailed router's first pass 5,000 more
+Clock nets above the leaves are routed at twice the spacing on M4 to M7 and one and a half
+times the width on M6 and M7, since the deck forbids even multiples of the minimum width there.
+Leaf nets, which reach the registers, and the nets into a lane's clock pin keep the default rule: on every clock net the rule cost the detailed router's first pass 5,000 more
 markers and three times the time. Flat timing across both levels checks the result.
 
 The tree builder reads the lane's insertion delay from its timing view only when it balances a

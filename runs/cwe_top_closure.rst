@@ -361,3 +361,17 @@ Later checks of the same run::
 The static drop (``ir/VDD.log``, ``ir/VSS.log``, 390 bump points a rail) is 1.82% on VDD and 1.70%
 on VSS, under the 2.0% at the top, on the grid of commit ``6fe20e4`` (``cwe_top_ir.rst``), whose
 own estimate on a global route had read 1.71% and 1.77%. The pending row for the drop is removed.
+
+The routing check passed every item but the stale pending row, and drc (366 of 1,830 windows, at
+``-j 4`` beside the rest) found only width markers::
+
+  FAIL  routing      6 of 7 items passed, 4080 s
+          fail pending/*: nothing fails under the pending row cwe_top:routing:*: remove the row
+  OPEN  drc          3 of 5 items passed, 4011 s
+          fail rule/M6.W.3: 18 of 'M6 vertical width may not be an even integer multiple of its minimum width' at (380.44, 143.12) in cwe_top, ...
+          fail rule/M7.W.3: 4 of 'M7 horizontal width may not be an even integer multiple of its minimum width' at (402.45, 145.97) in cwe_top, ...
+
+The markers lie on the clock trunk and tap wires, which the clock rule draws at twice the minimum
+width on M6 and M7. ``clock_ndr.tcl`` now gives those layers one and a half times the width, which
+the rule allows and which takes less room; this is not yet built. The routing row is removed and
+the drc row names these markers.

@@ -1,10 +1,13 @@
-# Clock nets at twice the spacing on M4 to M7, and twice the width on M6 and M7
+# Clock nets at twice the spacing on M4 to M7, and one and a half times the width on M6 and M7
 
 # The routed top's long branches (up to 185 um across the north strip and over the lanes) are
 # resistance-bound: one leaf took 234 ps at FF behind a 60 fF wire, and wire delay, which does not
 # scale with the corner, moved registers by up to 280 ps between SS and FF. At twice the width on
 # M4 and M5 the detailed router's first pass left 2,813 rect-only and 2,993 spacing violations on
-# those layers, since wide M4 and M5 may not bend, so they keep the default width.
+# those layers, since wide M4 and M5 may not bend, so they keep the default width. The deck
+# forbids an M6 or M7 width that is an even multiple of the layer's minimum (M6.W.3, M7.W.3: 22
+# markers on the closure build's clock wires at twice the width in 366 of 1,830 windows), so those
+# layers take one and a half times, which also takes less room than twice.
 # Every net from the clock muxes down through buffers and gates to the registers is taken, since
 # nets made by insert_buffer are plain signals. Run again before global routing, the rule is
 # replaced on every such net.
@@ -44,7 +47,7 @@ if {$ndr eq "NULL"} {
   set ndr_spacings {}
   foreach layer_name {M4 M5 M6 M7} {
     set layer [$tech findLayer $layer_name]
-    set scale [expr {$layer_name in {M6 M7} ? 2.0 : 1.0}]
+    set scale [expr {$layer_name in {M6 M7} ? 1.5 : 1.0}]
     lappend ndr_widths $layer_name [expr {$scale * [ord::dbu_to_microns [$layer getWidth]]}]
     lappend ndr_spacings $layer_name [expr {2.0 * [ord::dbu_to_microns [$layer getSpacing]]}]
   }
@@ -85,4 +88,4 @@ foreach net $clock_nets {
     $net setNonDefaultRule $ndr
   }
 }
-utl::report "clock_ndr: [expr {[llength $clock_nets] - $lane_nets - $leaf_nets}] clock nets at twice the spacing on M4 to M7 and twice the width on M6 and M7, $lane_nets into lanes and $leaf_nets leaf nets left at the default"
+utl::report "clock_ndr: [expr {[llength $clock_nets] - $lane_nets - $leaf_nets}] clock nets at twice the spacing on M4 to M7 and 1.5 times the width on M6 and M7, $lane_nets into lanes and $leaf_nets leaf nets left at the default"
