@@ -332,7 +332,43 @@ report (ideal clocks, placement estimate) compares so:
      - 8.7%
 
 The worst endpoint at placement in both is the ``egress_valid`` output, which the port budgets
-measure only after the tree. The trial build was continued to global route; it has not been routed.
+measure only after the tree.
+
+The trial was continued with ``make top-grt TOP_WORK=build/top_trial NUM_CORES=8`` (tree and global
+route at 8 threads, with the clock rule still at twice the width on M6 and M7)::
+
+  port_balance: after the tree, slow corner, mean 591.3 ps, port registers at most 23.9 ps off, 0 over 58.8 ps
+      final |       0 |     105 |       10 |      0 |     1 |    +0.0% |   19.982 |    -1104.5 |        0.0 |      1 | egress_valid
+  Total          7612663       1081268           14.20%             0 /  0 /  0
+  port_balance: at global route, slow corner, mean 642.1 ps, port registers at most 20.8 ps off, 0 over 58.8 ps
+  port_balance: at global route, fast corner, mean 414.2 ps, port registers at most 17.0 ps off, 0 over 58.8 ps
+      final |       0 |      89 |      16 |      1 |     1 |    +0.0% |   20.712 |    -1155.5 |        0.0 |      0 | u_egress.u_format.stage1_data\[46\]$_DFF_P_/D
+
+.. list-table::
+   :header-rows: 1
+
+   * - global route, after its repair
+     - closure build
+     - trial with the joined gates
+   * - overflow, usage
+     - 0, 14.23%
+     - 0, 14.20%
+   * - mean insertion at SS / FF
+     - 712.0 / 466.2 ps
+     - 642.1 / 414.2 ps
+   * - port registers from the mean, SS / FF
+     - 23.1 / 29.3 ps
+     - 20.8 / 17.0 ps
+   * - setup at SS
+     - -52.2 ps on one scan input
+     - every endpoint +20 ps or more
+   * - hold cells (tree, then global route)
+     - 816, then 159
+     - 1,137, then 152
+
+With the joined gates every setup endpoint keeps the 20 ps margin at global route, and the mean
+insertion, 642.1 ps at SS, is within the specification's 600 ps allowed to rise by 50. The tree's
+hold cells rose by 321. The trial has not been routed, and its clock rule is the old one.
 
 Sign-off's timing on the ECO's database, mode func at SS (``build/signoff/top_layout/timing/func/SS``,
 read while the run went on)::
