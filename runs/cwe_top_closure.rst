@@ -411,3 +411,33 @@ The markers lie on the clock trunk and tap wires, which the clock rule draws at 
 width on M6 and M7. ``clock_ndr.tcl`` now gives those layers one and a half times the width, which
 the rule allows and which takes less room; this is not yet built. The routing row is removed and
 the drc row names these markers.
+
+The run ended (6,291 s for the timing checks)::
+
+  PASS  corners      11 of 11 items passed, 6176 s
+  OPEN  slack        38 of 42 items passed, 6176 s
+          fail setup/func/SS: -0.11379 ns (at least 0), u_ingress.u_port.pin_valid$_DFF_P_/QN to u_ingress.u_port.position[5]$_SDFF_PN0_/D; 61 of 14010 endpoints miss, by 1.96 ns in all
+          fail hold/shift/SS: -0.025687 ns (at least 0), ring_in_data[6] to u_ring_node.u_frame.in_data[6]$_DFF_P_/D; 9 of 14010 endpoints miss, by 0.2189 ns in all
+          fail hold/shift/TT: -0.015508 ns ...; 9 of 14010 endpoints miss
+          fail hold/shift/FF: -0.0068 ns ...; 9 of 14010 endpoints miss
+  OPEN  electrical   7 of 13 items passed, 6176 s
+          fail slew/func/SS: 155 pins over; worst wire11722/A 0.5265 ns (at most 0.32), wire11483/A 0.5097 ns (at most 0.32)
+          fail slew/func/TT: 90 pins over; ...   fail slew/func/FF: 76 pins over; ... (the same in shift)
+  PASS  constrained  19 of 19 items passed, 6291 s
+  OPEN  clocks       10 of 13 items passed, 6291 s
+          fail port_skew/func/SS/core_clk: 0.065973 ns (at most 0.0588), u_egress.g_lane[0].u_lane.hold_data[36]$_DFF_P_/CLK at 0.5499, mean 0.6158; 3 of 359 port registers over
+          fail slew/func/TT: 61.588 ps (at most 60), u_egress.g_lane[3].u_lane.capture_length[10]$_DFF_P_/CLK; 7 of 6299 pins over
+  PASS  sdc          22 of 22 items passed, 6291 s
+  PASS  exceptions   3 of 3 items passed, 6291 s
+  PASS  levels       1 of 1 items passed, 0 s
+  ERROR goals        1 of 2 items passed, 0 s
+          error bench_max_cycles_per_block: this run measured no figure bench_max_cycles_per_block
+  figures: ... cell_area_um2=5071.5 wire_length_um=6.16e+05 power_mw=503.63 period_ns=1.176 setup_slack_ns=-0.11379 hold_slack_ns=-0.025687 timed_endpoints=28390
+  SIGNOFF FAIL cwe_top (not signed off): 15 passed; failed: routing, ir, lvs, goals; open: slack, clocks, electrical
+
+``routing``, ``ir`` and ``lvs`` failed only on their stale pending rows, now removed, and ``goals``
+only because ``--only`` left out the bench that measures its figure. Func hold is met; shift hold
+misses by 25.7 ps at SS on nine ring inputs into ``u_ring_node.u_frame``, a miss that the flow's
+constraints, which time the ring inputs in func only, did not show. The port skew and clock slew
+misses are small and sit on the egress lane slices of lanes 0 and 3. Power at TT is 503.6 mW with
+the lanes. The pending rows for slack, clocks and electrical now carry these figures.

@@ -25,10 +25,13 @@ as a top level (`cwe_top`) that places a hardened lane partition (`cwe_lane`, 8 
   at global route and that the ECO's estimates put at +20 ps; the routed wires along the north
   strip are 100 to 130 ps slower than either estimate. Its stages to the tree ran at commit
   `4931010`, global and detailed route at `29571b3`, the ECO at `6612917`. A whole `signoff` run
-  on the ECO's database was running when this commit was made; of its checks, structure,
-  crossings, equiv, placement, gatesim (24 runs) and rtl had passed, and lvs had passed every item
-  but the stale pending row for shorts, now removed; later power, grid, macros and ir passed, the
-  drop at 1.82% (VDD) and 1.70% (VSS) against 2.0%, so the IR row is removed too.
+  on the ECO's database (every check but drc, and drc beside it) gives SIGNOFF FAIL: structure,
+  crossings, equiv, placement, gatesim (24 runs), rtl, power, grid, macros, corners, constrained,
+  sdc, exceptions and levels pass; lvs, routing and ir pass every item (IR drop 1.82% VDD, 1.70%
+  VSS) but their stale pending rows, now removed; open are setup (-113.8 ps at SS in func, 61
+  endpoints), hold in shift (-25.7 ps at SS on nine ring inputs), slew (155 pins at SS), port skew
+  (66.0 ps on 3 of 359 port registers), clock slew (61.6 ps at TT on 7 pins) and DRC (22 width
+  markers on the clock wires of M6 and M7).
 - The previous build (the rebuild with the chain tails) routed to zero violations; extracted, it
   missed setup by 108.5 ps at SS through the eight read pointer copies behind `egress_ready`,
   which is why the egress port was retimed. Its ECO was not finished, and its database was lost
