@@ -70,7 +70,7 @@ detailed route at `29571b3`, ECO at `6612917`; `runs/cwe_top_closure.rst`). The 
 | cells | about 224,000 and 80 macros | 318,429 synthesized (8 x 37,141 + 21,301, `signoff --only size` on the closure build) and 80 macros, a corrected estimate with its reason in the specification (Levels, Size) | `runs/sizing.rst` |
 | scan | full scan, every chain flushed | lane 2 chains of 2,504 and 2,505 flops; top 16 chains with their tails, flushed on the rebuild's placement | `make check-scan` |
 | IR drop | 1.0% lane, 2.0% top | lane 0.91% VDD, 0.80% VSS (`signoff`, build of `96b3302`); top 1.82% VDD, 1.70% VSS (`signoff` ir check on the closure build's ECO database, 390 bump points a rail) | `runs/cwe_top_closure.rst`, `runs/cwe_top_ir.rst` |
-| power | activity of the workload | lane 61.3 mW (build of `96b3302`), top 503.4 mW with its lanes, at TT | `signoff` |
+| power | activity of the workload | lane 61.3 mW (build of `96b3302`), top 503.6 mW with its lanes, at TT (closure build's ECO database) | `signoff` |
 | RTL comparison | every register paired and equal | top: `rtl` and `equiv` pass on the closure build's ECO database (7 of 7 and 6 of 6 items, sign-off run in progress at this commit) | `runs/cwe_top_closure.rst` |
 | mutants, coverage | 26/30 and 14/20 caught, 90% lines and branches | lane 28/30, 16/20, 99.7%/99.7%; top 29/30, 18/20, 99.8%/99.5% | `runs/mutants.rst`, `signoff --only coverage,mutants` |
 
