@@ -368,7 +368,20 @@ route at 8 threads, with the clock rule still at twice the width on M6 and M7)::
 
 With the joined gates every setup endpoint keeps the 20 ps margin at global route, and the mean
 insertion, 642.1 ps at SS, is within the specification's 600 ps allowed to rise by 50. The tree's
-hold cells rose by 321. The trial has not been routed, and its clock rule is the old one.
+hold cells rose by 321. Its clock rule is the old one.
+
+The trial's global route database was then routed through the flow's own steps
+(``do-5_2_route do-5_3_fillcell`` and the final report, 12 threads, scratch work folder): 0
+violations in 54 minutes, supplies connected, and extracted::
+
+  final slow setup_wns_ps -48.0
+  final slow setup_tns_ps -824.4
+  final slow hold_wns_ps -57.9
+  final fast hold_wns_ps -28.1
+
+against -108.7, -3,617.8, -62.1 and -33.5 ps for the closure build before its ECO. ``position[5]``
+is no longer among the worst; the worst left are the CRC check's ``beat_crc_high`` bits (-48.0 ps),
+fed from the ingress port into the spine. No ECO has run on the trial.
 
 Sign-off's timing on the ECO's database, mode func at SS (``build/signoff/top_layout/timing/func/SS``,
 read while the run went on)::

@@ -94,7 +94,8 @@ Open, each with its row in `signoff/pending` where it has a figure:
   the spine, so these paths crossed the upper row of lanes twice. The fence rule that joins such
   gates to the north strip is committed (`3e64226`); a trial build with it reached global route
   with every setup endpoint at +20 ps or more at SS and a mean insertion of 642.1 ps (within
-  600 + 50), and has not been routed; the whole `signoff` run on the ECO's database; the mean clock insertion of 712.0 ps at
+  600 + 50); routed (0 violations) and extracted before any ECO it reads setup -48.0 ps at SS
+  (TNS -824.4 ps, against -108.7 and -3,617.8 ps for the closure build), on the CRC check's bits; the whole `signoff` run on the ECO's database; the mean clock insertion of 712.0 ps at
   SS at global route, against the specification's 600 ps allowed to rise by 50 (the trunk's
   wires moved the taps apart by up to 87 ps, and every tap was brought to the latest);
 - the branch balance after the tree hangs the four lanes of columns 1 and 3 above their tap, on
