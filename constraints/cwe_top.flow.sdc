@@ -24,6 +24,16 @@ set_input_delay -clock scan_clk -min 0 -add_delay [get_ports scan_en]
 set_false_path -from [get_ports scan_en] -to [get_clocks {core_clk ring_clk}]
 set_false_path -hold -from [get_ports scan_en]
 
+# Mode shift times every data port at 0 ps of hold against scan_clk's mean arrival. Its ring
+# inputs reach registers of the ring tree, which mode func times against that tree's own mean,
+# so without these delays the flow repairs none of the hold that mode shift judges there. The
+# hold side alone is added, since setup in mode shift has half of the 10 ns scan period.
+set scan_arrival [at_mean_arrival scan_clk]
+set shift_data_inputs [get_ports {ingress_valid ingress_first ingress_tag[*] ingress_ref_tag[*]
+  ingress_data[*] egress_ready ring_in_valid ring_in_data[*] scan_in[*]}]
+set_input_delay {*}$scan_arrival -min 0 -add_delay $shift_data_inputs
+set_output_delay {*}$scan_arrival -min 0 -add_delay [all_outputs]
+
 # test_mode is set before either clock starts and then held, so none of its paths, the select of
 # the root muxes included, is timed here. The mode files hold it by case analysis.
 set_false_path -from [get_ports test_mode]

@@ -108,6 +108,10 @@ export HOLD_SLACK_MARGIN = 10
 # rebuild with the chain tails read setup 64 ps worse than its global route on long north-strip
 # nets, and 384 pins over the slew limit that its global route had met.
 export SETUP_SLACK_MARGIN = 20
+# repair_design gives no driver more than this many um of wire (repair_design.tcl), at placement,
+# after global routing and in the ECO
+export TOP_MAX_WIRE_LENGTH ?= 100
+export PRE_RESIZE_TCL = $(TOP_FLOW_DIR)/repair_design.tcl
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
 # Port registers one at a time after the branch balance, and again at global route

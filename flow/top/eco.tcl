@@ -117,6 +117,8 @@ foreach inst [$block getInsts] {
 }
 utl::report "eco: $turned cells turned to their row's orientation"
 
+source $::env(TOP_FLOW_DIR)/repair_design.tcl
+
 # Nets that the repair changes get estimates from the global route, and all others keep their
 # extracted values. repair_timing selects this source itself on a routed design, but
 # repair_design does not. The resizer then builds its trees from the global route, which must be

@@ -2,6 +2,7 @@
 
 source $::env(TOP_FLOW_DIR)/fences.tcl
 source $::env(TOP_FLOW_DIR)/clock_ndr.tcl
+source $::env(TOP_FLOW_DIR)/repair_design.tcl
 
 # Over the lanes only M7 is free. The router counted M2 to M6 there as capacity and put the
 # vertical runs between the north strip and the spine on M3 and M5 over the lanes, with zero real
