@@ -28,7 +28,11 @@ set_false_path -hold -from [get_ports scan_en]
 # inputs reach registers of the ring tree, which mode func times against that tree's own mean,
 # so without these delays the flow repairs none of the hold that mode shift judges there. The
 # hold side alone is added, since setup in mode shift has half of the 10 ns scan period.
-set scan_arrival [at_mean_arrival scan_clk]
+# scan_clk passes the core tree's root mux in shift, and the ring tree's few registers hardly move
+# its mean, so the register nearest the core tree's mean stands as its reference. Measuring
+# scan_clk's own mean here, with test_mode free to select the clock ahead of every register, did
+# not end within 25 minutes.
+set scan_arrival [list -clock scan_clk {*}[lrange $core_arrival 2 end]]
 set shift_data_inputs [get_ports {ingress_valid ingress_first ingress_tag[*] ingress_ref_tag[*]
   ingress_data[*] egress_ready ring_in_valid ring_in_data[*] scan_in[*]}]
 set_input_delay {*}$scan_arrival -min 0 -add_delay $shift_data_inputs

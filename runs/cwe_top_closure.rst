@@ -454,3 +454,47 @@ misses by 25.7 ps at SS on nine ring inputs into ``u_ring_node.u_frame``, a miss
 constraints, which time the ring inputs in func only, did not show. The port skew and clock slew
 misses are small and sit on the egress lane slices of lanes 0 and 3. Power at TT is 503.6 mW with
 the lanes. The pending rows for slack, clocks and electrical now carry these figures.
+
+Cause of the slew misses
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first slew miss of the closure build's sign-off, ``wire11722/A`` (526.5 ps at SS), ends net
+``net17332``: a ``BUFx2`` wire buffer, ``wire17333``, at (296.6, 282.0) um in the north strip drives
+one ``BUFx4f`` input at (228.0, 159.4) um in the spine. The ECO's database routes it on M3 (122.4 um)
+and M2 (68.8 um) alone; sign-off's SS extraction gives it 38.9 fF and 6.05 kOhm. The same net on
+the flow's placement estimate, read in one OpenSTA session on the ECO's database with sign-off's
+SS parasitics and then ``estimate_parasitics -placement`` (func constraints, SS libraries)::
+
+                 Cap   Slew  Delay
+  SPEF          39.9  200.1   42.0   wire17333/Y
+                      491.4  161.7   wire11722/A
+  estimate      34.1  144.7   77.4   wire17333/Y
+                      314.7   94.2   wire11722/A
+
+The estimate's per-layer figures are not the cause: over the 3,127 routed two-pin signal nets of
+40 um or more, a least-squares fit of the extracted resistance and capacitance against the routed
+length on each layer (DEF of the ECO's database, sign-off's ``SS.spef``) gives 29.9, 31.4, 18.1,
+18.8, 11.7 and 12.2 Ohm/um on M2 to M7, against the platform's 46.2, 36.3, 20.3, 19.3, 11.9 and
+12.5, and 0.16 to 0.20 fF/um against 0.15 to 0.19; the estimate of a net's resistance is 7% high
+at the median and of its capacitance 3% low. The gap lies in the distributed line: the far end of a
+190 um line reads 70% more wire delay and 56% more slew extracted than on the lumped estimate, and
+the gap grows with the length. The resizer sizes its wire buffers on that estimate, and the ECO's
+repair, which judged its changed nets on estimates, left 5 slew misses where routing then showed
+155.
+
+``repair_design`` now gives no driver more than 100 um of wire (``repair_design.tcl``,
+``TOP_MAX_WIRE_LENGTH``), at placement, after global routing and in the ECO. On the extracted line
+above, half the length reads about a quarter of the wire's share of the slew, which keeps the far
+end near half the 320 ps limit; the ingress and egress paths across those nets also lose the
+quadratic part of their wire delay (the ``beat_crc_high`` paths of the trial cross such a net).
+
+Shift hold at the ring inputs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Mode shift times every data port at 0 ps of hold against scan_clk's mean arrival, and mode func
+times the ring inputs against the ring tree's own mean. The ring tree in shift reaches
+``u_ring_node.u_frame`` later than scan_clk's mean over all registers, so nine ring inputs missed
+hold in shift (-25.7 ps at SS) while the flow, which times the ports in func only, repaired none of
+it. The flow's constraints (``cwe_top.flow.sdc``) now add mode shift's hold side to the data ports,
+``-min 0`` against scan_clk's mean arrival, and the same to the outputs, so the repairs after the
+tree, at global route and in the ECO see those paths as mode shift does.

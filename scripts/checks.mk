@@ -121,7 +121,7 @@ check-flat-timing-bad:
 	  FLAT_TOP=cwe_lane FLAT_PARTITION= FLAT_NETLISTS=$(CHECK_LANE_RESULTS)/6_final.v \
 	    FLAT_SPEF=$(CHECK_LANE_RESULTS)/6_final.spef FLAT_SDC_DIR=$(CHECK_BUILD)/flat_timing_bad/tight \
 	    WORK_DIR=$(CHECK_BUILD)/flat_timing_bad \
-	    $(EXPECT_FAILURE) "flat_timing: FAIL func setup ss" scripts/flat_timing.sh func; \
+	    $(EXPECT_FAILURE) "flat_timing: FAIL func setup slow" scripts/flat_timing.sh func; \
 	else \
 	  echo "check-flat-timing-bad: no routed lane yet, so the tight clock case is not run"; \
 	fi

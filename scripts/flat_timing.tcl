@@ -36,14 +36,15 @@ if {$partition ne ""} {
   need $partition_spef
 }
 
-# Liberty: every Vt at SS and FF, and the SRAMs' typical view for both corners
-define_corners ss ff
+# Liberty: every Vt at SS and FF, and the SRAMs' typical view for both corners. The corners take
+# the flow's names, which the top's func constraints name for the mean arrival of the core tree.
+define_corners slow fast
 set families {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz
   SEQ_%s_%s_nldm_220123.lib SIMPLE_%s_%s_nldm_211120.lib.gz}
-foreach corner {ss ff} {
+foreach {corner kit_corner} {slow SS fast FF} {
   foreach vt {LVT RVT SLVT} {
     foreach family $families {
-      set file [file join $kit_lib asap7sc7p5t_[format $family $vt [string toupper $corner]]]
+      set file [file join $kit_lib asap7sc7p5t_[format $family $vt $kit_corner]]
       need $file
       read_liberty -corner $corner $file
     }
@@ -148,7 +149,7 @@ if {$partition ne ""} {
   puts "flat_timing: $mode on $top alone, [dict size $references] cell types"
 }
 set failures 0
-foreach {check corner side} {setup ss max hold ss min hold ff min} {
+foreach {check corner side} {setup slow max hold slow min hold fast min} {
   set slack [worst_slack -corner $corner -$side]
   if {$slack eq "" || $slack > 1e29} {
     puts "flat_timing: FAIL $mode $check $corner has no timed path"

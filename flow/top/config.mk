@@ -111,6 +111,9 @@ export SETUP_SLACK_MARGIN = 20
 # repair_design gives no driver more than this many um of wire (repair_design.tcl), at placement,
 # after global routing and in the ECO
 export TOP_MAX_WIRE_LENGTH ?= 100
+# The ECO moves a clock leaf buffer that stands farther than this (um) from one of its registers
+# to their centroid (eco.tcl)
+export TOP_ECO_LEAF_REACH ?= 45
 export PRE_RESIZE_TCL = $(TOP_FLOW_DIR)/repair_design.tcl
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20

@@ -128,6 +128,108 @@ if {![grt::have_routes]} {
 }
 est::set_parasitics_src detailed_routing
 log_cmd global_route -start_incremental
+
+# Clock leaves and port registers, on the extracted parasitics
+# The routed tree moves registers against the estimates that the tree step and the global route
+# balanced on: on the closure build three port registers of lane 0's egress slice arrived 66.0 ps
+# ahead of the mean at SS (at most 58.8), and a leaf buffer of lane 3's egress slice stood 62 um
+# east of its ten registers, whose clock pins then read 61.6 ps of slew at TT (at most 60). Each
+# port register more than 25 ps ahead of the mean gets whole buffer delays at its clock pin, as
+# port_balance.tcl gives after the tree and at global route. Then each leaf buffer that stands
+# more than TOP_ECO_LEAF_REACH um from one of its registers moves to their centroid; its input net
+# grows by that much and its output net shrinks, with the same load in the tree above.
+source $::env(TOP_FLOW_DIR)/clock_common.tcl
+proc eco_port_skew {} {
+  set ports [port_clock_pins]
+  set arrivals [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk]
+  set slow [lindex $::env(CORNERS) 0]
+  set all {}
+  dict for {pin corners} $arrivals {
+    lappend all [expr {[dict get $corners $slow] * 1e12}]
+  }
+  set mean [mean_of $all]
+  set inserted 0
+  set early 0
+  set worst 0.0
+  dict for {pin corners} $arrivals {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {![dict exists $ports "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]} {
+      continue
+    }
+    set offset [expr {[dict get $corners $slow] * 1e12 - $mean}]
+    set worst [expr {max($worst, abs($offset))}]
+    if {$offset >= -25.0} {
+      continue
+    }
+    incr early
+    lassign [[$iterm getInst] getLocation] x y
+    for {set index 0} {$index < int(-$offset / 22.0)} {incr index} {
+      insert_buffer -buffer_cell $::env(TOP_CLOCK_BUFFER) -load_pins $pin \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name port_skew_delay -net_name port_skew_net
+      incr inserted
+    }
+  }
+  utl::report [format "eco: port registers at %s, mean %.1f ps, worst %.1f ps off, %d more than 25 ps early, %d buffers inserted" \
+    $slow $mean $worst $early $inserted]
+}
+proc eco_leaf_reach {} {
+  set block [ord::get_db_block]
+  set reach [ord::microns_to_dbu $::env(TOP_ECO_LEAF_REACH)]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net NULL
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set net [$iterm getNet]
+      }
+    }
+    if {$net eq "NULL"} {
+      continue
+    }
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        if {![is_register [$iterm getInst]] || [[$iterm getMTerm] getName] ne "CLK"} {
+          set sinks {}
+          break
+        }
+        lappend sinks [$iterm getInst]
+      }
+    }
+    if {![llength $sinks]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set far 0
+    set sum_x 0
+    set sum_y 0
+    foreach sink $sinks {
+      lassign [$sink getLocation] sink_x sink_y
+      set far [expr {max($far, abs($sink_x - $x) + abs($sink_y - $y))}]
+      incr sum_x $sink_x
+      incr sum_y $sink_y
+    }
+    if {$far <= $reach} {
+      continue
+    }
+    set to_x [expr {$sum_x / [llength $sinks]}]
+    set to_y [expr {$sum_y / [llength $sinks]}]
+    $inst setPlacementStatus PLACED
+    $inst setLocation $to_x $to_y
+    utl::report [format "eco: leaf buffer %s moved %.1f um to its %d registers, farthest was %.1f um" \
+      [$inst getName] [ord::dbu_to_microns [expr {abs($to_x - $x) + abs($to_y - $y)}]] \
+      [llength $sinks] [ord::dbu_to_microns $far]]
+    incr moved
+  }
+  utl::report "eco: $moved leaf buffers moved to their registers"
+}
+eco_port_skew
+eco_leaf_reach
+source $::env(TOP_FLOW_DIR)/clock_ndr.tcl
 # On the closure build the resizer stopped with RSZ-0074 on a net of three pins within one column
 # of global route cells ("found route to 1 pins, expected 2"), with the global route built anew as
 # well. Such a net is left out of the repair (set_dont_touch), named in the log, and the repair
