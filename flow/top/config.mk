@@ -114,6 +114,8 @@ export TOP_MAX_WIRE_LENGTH ?= 100
 # The ECO moves a clock leaf buffer that stands farther than this (um) from one of its registers
 # to their centroid (eco.tcl)
 export TOP_ECO_LEAF_REACH ?= 45
+# and gives a lane clock pin farther than this (um) from its driver a buffer of its own
+export TOP_ECO_LANE_CLOCK_REACH ?= 30
 export PRE_RESIZE_TCL = $(TOP_FLOW_DIR)/repair_design.tcl
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20

@@ -138,6 +138,12 @@ log_cmd global_route -start_incremental
 # port_balance.tcl gives after the tree and at global route. Then each leaf buffer that stands
 # more than TOP_ECO_LEAF_REACH um from one of its registers moves to their centroid; its input net
 # grows by that much and its output net shrinks, with the same load in the tree above.
+# The lanes of columns 1 and 3 hang straight on the trunk buffers (clock_balance.tcl), about 95 um
+# from their clock pins on a net with eight other loads: flat timing of the closure build read 261
+# to 292 ps of slew at those pins at FF, where each lane's view was timed with a buffer's, and
+# missed hold by 10.3 ps at FF inside lanes 1, 5 and 7 (the two branches of the lane's own tree
+# took the slow edge 19 ps apart). A lane clock pin farther than TOP_ECO_LANE_CLOCK_REACH um from
+# its driver gets a buffer of its own beside it.
 source $::env(TOP_FLOW_DIR)/clock_common.tcl
 proc eco_port_skew {} {
   set ports [port_clock_pins]
@@ -227,7 +233,42 @@ proc eco_leaf_reach {} {
   }
   utl::report "eco: $moved leaf buffers moved to their registers"
 }
+proc eco_lane_clock {} {
+  set block [ord::get_db_block]
+  set reach [ord::microns_to_dbu $::env(TOP_ECO_LANE_CLOCK_REACH)]
+  set inserted 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set iterm [$inst findITerm core_clk]
+    set net [$iterm getNet]
+    set driver NULL
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver $other
+      }
+    }
+    if {$driver eq "NULL"} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    if {$distance <= $reach} {
+      continue
+    }
+    insert_buffer -buffer_cell $::env(TOP_CLOCK_BUFFER) -load_pins [get_pins "[$inst getName]/core_clk"] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name lane_clock_driver -net_name lane_clock_net
+    utl::report [format "eco: %s/core_clk was %.1f um from its driver %s, a buffer now drives it" \
+      [$inst getName] [ord::dbu_to_microns $distance] [[$driver getInst] getName]]
+    incr inserted
+  }
+  utl::report "eco: $inserted lane clock pins given a buffer of their own"
+}
 eco_port_skew
+eco_lane_clock
 eco_leaf_reach
 source $::env(TOP_FLOW_DIR)/clock_ndr.tcl
 # On the closure build the resizer stopped with RSZ-0074 on a net of three pins within one column
