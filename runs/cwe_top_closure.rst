@@ -498,3 +498,53 @@ hold in shift (-25.7 ps at SS) while the flow, which times the ports in func onl
 it. The flow's constraints (``cwe_top.flow.sdc``) now add mode shift's hold side to the data ports,
 ``-min 0`` against scan_clk's mean arrival, and the same to the outputs, so the repairs after the
 tree, at global route and in the ECO see those paths as mode shift does.
+
+Flat timing of the closure build
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make check-flat-timing CHECK_TOP_RESULTS=build/top_closure/results/asap7/cwe_top/eco`` (both
+netlists and their SPEF; the closure build's work folder was renamed ``top_closure``). Its first run
+stopped in the func constraints (``mean_clock_arrival: name one of the corners ss ff``), since the
+script named its corners ``ss`` and ``ff`` and the constraints name the flow's ``slow``; the script
+now uses the flow's names, and its check on a bad input still fails as intended
+(``make check-flat-timing-bad``: ``flat_timing: FAIL func setup slow worst slack -488.4 ps``)::
+
+  flat_timing: FAIL func setup slow worst slack -113.8 ps
+  flat_timing: ok func hold slow worst slack 11.0 ps
+  flat_timing: FAIL func hold fast worst slack -10.3 ps
+  flat_timing: ok shift hold fast worst slack 1.4 ps     (shift hold slow: -27.6 ps on the ring inputs)
+
+Setup and shift hold equal sign-off's figures on the top. The fast hold miss lies inside the lanes,
+at ``g_lane[1]``, ``g_lane[7]`` and ``g_lane[5]`` (``u_history.g_copy[0].g_macro[2]`` ``wd_in[46]``,
+-10.3, -9.6 and -9.4 ps), where the lane's own sign-off reads +5.1 ps. The full path at FF shows the
+cause: ``clock_trunk_west`` drives lane 1's clock pin 95.3 um away on a net of 74.7 fF with eight
+other loads, and the edge arrives with 261 ps of slew at the launching branch (``delaybuf_0``) and
+292 ps at the capturing one (``clkbuf_regs_0``), 78.4 and 97.1 ps after the trunk buffer, while the
+lane's view was timed with a buffer driving its pin. Lanes 1 and 5 hang so on ``clock_trunk_west``
+and lanes 3 and 7 on ``clock_trunk_east``; lanes 0, 2, 4 and 6 have a buffer 3 to 5 um from their
+pins.
+
+Clock repairs in the ECO
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO (``eco.tcl``) now repairs three clock faults on the extracted parasitics before its timing
+repair, in that order:
+
+- each port register more than 25 ps ahead of the mean at SS gets whole buffer delays at its clock
+  pin, as ``port_balance.tcl`` does after the tree and at global route;
+- each lane clock pin more than 30 um from its driver gets a buffer beside it
+  (``TOP_ECO_LANE_CLOCK_REACH``);
+- each clock leaf buffer more than 45 um from one of its registers moves to their centroid
+  (``TOP_ECO_LEAF_REACH``), which takes length from its output net into its input net.
+
+Run alone on the closure build's ECO database with its SPEF and the flow's constraints at SS::
+
+  eco: port registers at slow, mean 615.8 ps, worst 66.0 ps off, 6 more than 25 ps early, 9 buffers inserted
+  eco: g_lane\[1\].u_lane/core_clk was 95.3 um from its driver clock_trunk_west, a buffer now drives it
+  ...
+  eco: 4 lane clock pins given a buffer of their own
+  eco: leaf buffer clkbuf_4_0__f_u_egress.g_lane\[3\].u_lane.capture_clk moved 68.9 um to its 10 registers, farthest was 72.6 um
+  eco: 3 leaf buffers moved to their registers
+
+The mean and the worst port register (615.8 and 66.0 ps) equal sign-off's reading of that database,
+and the moved leaf is the one whose registers broke the clock slew limit there.

@@ -1,0 +1,67 @@
+cwe_lane, hand-off reports
+==========================
+
+``make handoff-lane`` and ``make reports-lane`` on the lane's routed database of commit ``4931010``
+(the database that ``signoff run signoff/cwe_lane.toml --record`` signed, runs/signoff.csv), run
+at commit ``263d204``. The reports themselves are in ``build/reports/cwe_lane``; these are excerpts.
+
+Worst slack of each mode and corner (ps, ``timing_MODE_CORNER.txt``, flow extraction, one corner a
+session):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - setup WNS
+     - hold WNS
+   * - func
+     - slow
+     - 87.6
+     - 31.1
+   * - func
+     - typical
+     - 416.3
+     - 22.2
+   * - func
+     - fast
+     - 490.0
+     - 5.1
+   * - shift
+     - slow
+     - 4573.8
+     - 37.1
+   * - shift
+     - typical
+     - 4699.7
+     - 22.3
+   * - shift
+     - fast
+     - 4763.0
+     - 12.0
+
+Clock insertion at SS, mode func (``timing_func_slow.txt``), rising edge::
+
+  Clock core_clk
+  rise -> rise
+      min     max
+      0.0     0.0 source latency
+    183.7         network latency u_emitter.pending[107]$_DFF_P_/CLK
+            265.0 network latency u_front.u_way1.u_macro/rclk
+  ---------------
+    183.7   265.0 latency
+             81.3 skew
+
+The late end is a macro's read clock pin, which the lane's flow hangs on the nearest leaf net of the
+ungated register tree (cwe_lane_route.rst, Clock tree); the cause of its 81.3 ps lead over the
+earliest register has not been read from the report.
+
+Static IR drop at TT (``ir.txt``, the project's estimate with OpenROAD's analyze_power_grid; sign-off's
+ir check judges the drop)::
+
+  rail  worst (mV)  worst (%)  average (mV)  power (mW)  worst instance terminal
+  VDD         6.41       0.92          1.03        70.3  u_front.u_way0.u_macro at (65.380, 98.592) um, 6.41 mV, within the limit
+  VSS         5.59       0.80          0.98        70.3  u_front.u_way0.u_macro at (65.380, 98.208) um, 5.59 mV, within the limit
+
+Maps of the worst drop of each tile: ``cwe_lane_ir_VDD.png`` and ``cwe_lane_ir_VSS.png`` (copies of
+the reports' pictures).
