@@ -116,6 +116,8 @@ export TOP_MAX_WIRE_LENGTH ?= 100
 export TOP_ECO_LEAF_REACH ?= 45
 # and gives a lane clock pin farther than this (um) from its driver a buffer of its own
 export TOP_ECO_LANE_CLOCK_REACH ?= 30
+# Setup margin of the ECO's repair, whose changed nets are judged on global route estimates (eco.tcl)
+export TOP_ECO_SETUP_MARGIN ?= 40
 export PRE_RESIZE_TCL = $(TOP_FLOW_DIR)/repair_design.tcl
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20

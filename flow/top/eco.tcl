@@ -294,6 +294,10 @@ utl::report "eco: [llength $untouched] nets left out of the repair for RSZ-0074:
 # Removing a buffer on the routed design merges two nets, of which the incremental global route
 # holds only one, and repair_timing then stops with GRT-0013. Buffers stay in the ECO.
 set ::env(SKIP_BUFFER_REMOVAL) 1
+# The repair judges the nets that it changes on global route estimates. On the closure build those
+# read the ingress paths 130 ps better than the rerouted and extracted result (+20.1 against
+# -113.8 ps at SS), so setup repair here keeps TOP_ECO_SETUP_MARGIN ps in hand.
+set ::env(SETUP_SLACK_MARGIN) $::env(TOP_ECO_SETUP_MARGIN)
 repair_timing_helper -setup
 if {[llength $::env(TOP_HOLD_CELLS)]} {
   unset_dont_use [get_lib_cells $::env(TOP_HOLD_CELLS)]
