@@ -267,6 +267,12 @@ proc eco_lane_clock {} {
   }
   utl::report "eco: $inserted lane clock pins given a buffer of their own"
 }
+# insert_buffer legalizes each new buffer on the detailed placer's grid, which no step of this
+# session has built yet: without it the first buffer stopped the ECO of the bounded-wire build
+# (commit 263d204) with a floating-point exception in dpl::Opendp::pointOffMacro, after
+# global_route -start_incremental and remove_fillers. The design is legal, so this moves nothing
+# (0.0 um of displacement on that build).
+detailed_placement
 eco_port_skew
 eco_lane_clock
 eco_leaf_reach
