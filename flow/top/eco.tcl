@@ -326,6 +326,18 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+# Each cell that may move keeps one site free on either side. On the bounded-wire build the
+# router stopped twice with DRT-1231 (u_egress.g_lane[4].u_lane.held[26] D without an access
+# point), the second time after that net's wires had been destroyed, so the cause lies in what
+# the legalization put beside the pin, not in the wires.
+set padded 0
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![[$inst getMaster] isBlock]} {
+    dpl::set_padding_inst $inst 1 1
+    incr padded
+  }
+}
+utl::report "eco: $padded cells that may move keep a site free on either side"
 # A cell that grew can find no gap between locked neighbours in a full row (DPL-0036), and then
 # every cell is freed for a second legalization.
 if {[catch {detailed_placement} message]} {
