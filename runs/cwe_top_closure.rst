@@ -548,3 +548,126 @@ Run alone on the closure build's ECO database with its SPEF and the flow's const
 
 The mean and the worst port register (615.8 and 66.0 ps) equal sign-off's reading of that database,
 and the moved leaf is the one whose registers broke the clock slew limit there.
+
+Bounded-wire build
+------------------
+
+A build from synthesis with every change above: the joined north gates (``3e64226``), the clock rule
+at 1.5 times the width on M6 and M7 (``06057c9``), at most 100 um of wire a driver (``d905b00``), mode
+shift's hold in the flow's constraints with scan_clk referred to the core tree's mean register
+(``5be63fe``), and the ECO's clock repairs and 40 ps setup margin (``263d204``, ``b94b650``,
+``0a333bb``). ``make top-eco NUM_CORES=14`` in ``build/top_back``; the closure build's folder was
+renamed ``build/top_closure``.
+
+The first start stopped in the tree step: the flow's constraints then measured scan_clk's own mean
+arrival with ``at_mean_arrival scan_clk``, after ``test_mode`` had been freed, and the reading had not
+ended after 25 minutes (the same reading on the closure build's database, in a session of its own,
+neither). The constraints now take the core tree's reference register for scan_clk, and read in
+13 s. The edit restarted the flow from synthesis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - trial with the joined gates
+     - bounded-wire build
+   * - placement: top cells, area
+     - 23,878, 4,368 um2
+     - 25,180, 4,650 um2
+   * - placement: resizer buffers
+     - 3,876 in 1,405 nets
+     - 5,178 in 1,898 nets (1,775 long wires)
+   * - placement: setup WNS, TNS at SS (placement report)
+     - -198.5, -603.5 ps
+     - -203.0, -577.6 ps
+   * - tree: mean at SS / FF, port registers within
+     - 591.3 ps, 23.9 ps
+     - 591.4 / 375.9 ps, 23.8 / 22.0 ps
+   * - tree: hold cells
+     - 1,137
+     - 1,131
+   * - global route: overflow, usage
+     - 0, 14.20%
+     - 0, 14.51%
+   * - global route: repair_design
+     - (not read)
+     - 1,697 buffers in 1,072 nets (1,045 long wires), 9 min
+   * - global route: mean at SS / FF, port registers within
+     - 642.1 / 414.2 ps, 20.8 / 17.0 ps
+     - 645.5 / 416.8 ps, 17.5 / 15.1 ps
+   * - global route: setup at SS, hold cells
+     - every endpoint +20 ps or more, 152
+     - +20.2 ps, 78
+   * - detailed route (12 and 14 threads)
+     - 0 violations, 54 min
+     - 0 violations, 58 min (15,172 after the first pass), 631,586 um
+   * - extracted before the ECO: setup WNS, TNS at SS
+     - -48.0, -824.4 ps
+     - -45.0, -1,318.1 ps
+   * - extracted before the ECO: hold at SS / FF
+     - -57.9 / -28.1 ps
+     - -61.4 / -31.4 ps
+
+The worst routed setup endpoints are no longer one family: an egress lane slice's ``held`` register
+(-45.0 ps), the egress port's ``count`` (-38.1), the format stage's ``stage1_data`` bits (-36.8) and
+``beat_crc_high[14]`` (-34.3). The ECO read 21 slew misses on the extracted parasitics before its
+repair, against 152 on the closure build.
+
+ECO of the bounded-wire build
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make top-eco NUM_CORES=14``. The first run stopped at once in its first ``insert_buffer``: a
+floating-point exception in ``dpl::Opendp::pointOffMacro``, since no step of that session had built
+the detailed placer's grid (the same code had run clean on the closure build's database in a
+session without ``remove_fillers`` and the incremental global route). The ECO now legalizes once
+before its clock repairs (``0a333bb``); that moved nothing (0.0 um). The second run::
+
+  eco before slow: setup_wns -51.5, setup_tns -1367.4, hold_wns -61.4, hold_tns -408.8 ps
+  eco before fast: setup_wns 192.0, setup_tns 0.0, hold_wns -31.4, hold_tns -196.4 ps
+  eco before: 83 setup and 15 hold endpoints failing, 21 slew and 0 capacitance violations, parasitics extracted
+  eco: port registers at slow, mean 550.9 ps, worst 28.1 ps off, 42 more than 25 ps early, 42 buffers inserted
+  eco: 0 lane clock pins given a buffer of their own
+  eco: 4 leaf buffers moved to their registers
+  [INFO RSZ-0034] Found 218 slew violations.
+  [INFO RSZ-0037] Found 707 long wires.
+  [INFO RSZ-0038] Inserted 780 buffers in 740 nets.
+  [INFO RSZ-0032] Inserted 86 hold buffers.
+  eco repaired slow: setup_wns 40.4, setup_tns 0.0, hold_wns 21.4, hold_tns 0.0 ps
+  eco repaired fast: setup_wns 201.6, setup_tns 0.0, hold_wns 10.0, hold_tns 0.0 ps
+  eco: 1013 new, resized or moved cells, wires of 3055 nets destroyed (1116 nets beside them)
+
+In this build every lane hangs on its own tap, so no lane clock pin needed a buffer. The routed
+tree's mean at SS, 550.9 ps, lies 94.6 ps under the global route's estimate of 645.5 ps; every port
+register was within 28.1 ps of it, and the 42 that were 25 to 28.1 ps early each took one buffer
+(about 22 ps), which the 25 ps threshold of the port balance asks for though none was near the
+58.8 ps limit. ``repair_design`` judged the routed lengths against the 100 um bound and found 707
+long wires, whose 780 buffers make most of the ECO's changes.
+
+Its detailed route stopped with DRT-1231 (``u_egress.g_lane[4].u_lane.held[26]$_DFF_P_/D`` without
+an access point) in the second optimization pass (18,226, 2,099 markers), destroyed that net's
+wires and routed again, and stopped a second time on the same pin (19,697, 3,628
+and 2,958 markers at 60% of the third pass). The wires were therefore not the cause; the
+legalization had put a cell against that pin. The ECO's legalization now keeps one site free on
+either side of each cell that it may move (``fe41535``), and the ECO runs again from the routed
+database.
+
+Flat timing of the bounded-wire build, before its ECO
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make check-flat-timing CHECK_TOP_RESULTS=build/top_back/results/asap7/cwe_top/base`` on the routed
+database before the ECO::
+
+  flat_timing: FAIL func setup slow worst slack -78.0 ps
+  flat_timing: ok func hold slow worst slack 9.7 ps
+  flat_timing: ok func hold fast worst slack 0.9 ps
+  flat_timing: ok shift setup slow worst slack 4208.4 ps
+  flat_timing: FAIL shift hold slow worst slack -60.6 ps
+  flat_timing: FAIL shift hold fast worst slack -35.9 ps
+
+With every lane on its own tap, func hold inside the lanes is met at FF (+0.9 ps, against -10.3 ps
+on the closure build). The shift hold misses are those that the ECO repairs. Setup reads worse flat
+than in the flow's timing with the lane views on two endpoints: ``u_egress.u_port.count[2]`` and
+``count[1]`` at -78.0 and -73.0 ps flat, against -38.1 and -33.1 ps in the flow's final report;
+``held[20]`` and ``stage1_data[84]`` read the same in both (-45.0, -36.8 ps). The difference on the
+``count`` paths lies between the lane's view and its netlist and has not yet been read from the
+paths.

@@ -296,7 +296,7 @@ uncertainty, hold at the worst of SS and FF; a dash means the stage did not meas
    * - top closure build (egress read pointer retimed, 20 ps and 20% margins)
      - top
      - ``4931010`` (to the tree), ``29571b3`` (global and detailed route), ``6612917`` (ECO)
-     - ECO on the routed database, extracted; sign-off running
+     - ECO on the routed database, extracted; sign-off: SIGNOFF FAIL, 15 checks pass
      - -0.1138 after the ECO (ingress ``position[5]``); -0.1087 routed before it; -0.052 at global route
      - -1.960 after the ECO
      - +0.0006 at SS, +0.0079 at FF after the ECO (25 ECO hold cells)
@@ -304,3 +304,25 @@ uncertainty, hold at the worst of SS and FF; a dash means the stage did not meas
      - 0 route markers after the route and after the ECO
      - mean insertion 615 ps (tree) and 712 ps (global route) at SS
      - ``cwe_top_closure.rst``
+   * - top bounded-wire build (100 um a driver, shift hold in the flow, ECO clock repairs)
+     - top
+     - ``5be63fe`` (to the route), ``263d204`` to ``fe41535`` (ECO)
+     - routed and extracted; ECO stopped twice with DRT-1231, running again
+     - -0.045 routed before the ECO (flat: -0.078); +0.0202 at global route
+     - -1.318 routed before the ECO
+     - -0.0614 at SS, -0.0314 at FF before the ECO (1,131 tree and 78 global route hold cells)
+     - 0 (14.51%)
+     - 0 route markers (58 min at 14 threads)
+     - 4,650 (top cells placed); mean insertion 591 ps (tree), 646 ps (global route), 551 ps (routed) at SS
+     - ``cwe_top_closure.rst``
+   * - lane hand-off views and reports
+     - lane
+     - ``4931010`` (database), ``263d204`` (views)
+     - hand-off
+     - +0.0876
+     - 0
+     - +0.0051
+     - -
+     - -
+     - -
+     - ``cwe_lane_reports.rst``

@@ -16,29 +16,29 @@ as a top level (`cwe_top`) that places a hardened lane partition (`cwe_lane`, 8 
 - The lane on the frozen outline (139.212 x 116.370 um) has SIGNOFF PASS (28 checks; setup
   +87.6 ps at SS, hold +5.1 ps at FF). It was rebuilt from synthesis at commit `4931010` with
   `make lane-views NUM_CORES=8` and gave the same figures as its signed build of `96b3302`
-  (`runs/cwe_lane_route.rst`, `runs/cwe_top_closure.rst`). The top uses its views.
-- The top's closure build (`runs/cwe_top_closure.rst`), with the egress read pointer retimed and
-  20 ps setup and 20% slew margins in its repair, is routed to zero violations (58 minutes at 14
-  threads) and repaired by the scripted ECO, rerouted to zero violations. Extracted after the ECO,
-  hold is met (+0.6 ps at SS, +7.9 ps at FF) and setup is not: -113.8 ps at SS on ingress paths
-  (`u_ingress.u_port.position[5]`, the CRC check's `beat_crc_high` bits) that had 20 ps in hand
-  at global route and that the ECO's estimates put at +20 ps; the routed wires along the north
-  strip are 100 to 130 ps slower than either estimate. Its stages to the tree ran at commit
-  `4931010`, global and detailed route at `29571b3`, the ECO at `6612917`. A whole `signoff` run
-  on the ECO's database (every check but drc, and drc beside it) gives SIGNOFF FAIL: structure,
-  crossings, equiv, placement, gatesim (24 runs), rtl, power, grid, macros, corners, constrained,
-  sdc, exceptions and levels pass; lvs, routing and ir pass every item (IR drop 1.82% VDD, 1.70%
-  VSS) but their stale pending rows, now removed; open are setup (-113.8 ps at SS in func, 61
-  endpoints), hold in shift (-25.7 ps at SS on nine ring inputs), slew (155 pins at SS), port skew
-  (66.0 ps on 3 of 359 port registers), clock slew (61.6 ps at TT on 7 pins) and DRC (22 width
-  markers on the clock wires of M6 and M7).
-- The previous build (the rebuild with the chain tails) routed to zero violations; extracted, it
-  missed setup by 108.5 ps at SS through the eight read pointer copies behind `egress_ready`,
-  which is why the egress port was retimed. Its ECO was not finished, and its database was lost
-  with the machine's build folder.
-- The top's only whole `signoff` run is on the layout of commit `58a1a96` (SIGNOFF FAIL, 21 checks
-  pass, `runs/cwe_top_signoff.rst`), and the rows of `signoff/pending` that name the top still
-  hold that run's figures.
+  (`runs/cwe_lane_route.rst`, `runs/cwe_top_closure.rst`). The top uses its views. Its hand-off
+  views and reports are built from that database (`runs/cwe_lane_reports.rst`).
+- The top's last whole `signoff` run is on the closure build's ECO database (layout of commit
+  `6612917`, `runs/cwe_top_closure.rst`): SIGNOFF FAIL, with structure, crossings, equiv,
+  placement, gatesim (24 runs), rtl, power (503.6 mW), grid, macros, corners, constrained, sdc,
+  exceptions and levels passing, and lvs, routing and ir (1.82% VDD, 1.70% VSS) passing every
+  item; open were setup (-113.8 ps at SS), hold in shift (-25.7 ps on nine ring inputs), slew
+  (155 pins), port skew (66.0 ps on 3 registers), clock slew (61.6 ps at TT on 7 pins) and DRC (22
+  width markers on the clock wires of M6 and M7).
+- Each of those misses now has its cause read and a fix in the flow (`runs/cwe_top_closure.rst`):
+  gates that served both the north strip and the spine join the strip (`3e64226`); no driver takes
+  more than 100 um of wire, since a 190 um line reads 56% more slew extracted than on the
+  resizer's estimate (`d905b00`); the flow's constraints time mode shift's hold on the data ports
+  (`5be63fe`); the ECO brings early port registers to the mean, gives far lane clock pins a buffer
+  and moves far leaf buffers to their registers, on the extracted parasitics (`263d204`); the clock
+  rule on M6 and M7 is 1.5 times the width (`06057c9`).
+- The bounded-wire build, from synthesis with all of these (`make top-eco NUM_CORES=14`), routed to
+  zero violations in 58 minutes. Extracted before the ECO it reads setup -45.0 ps at SS (TNS
+  -1,318.1 ps) and hold -61.4 / -31.4 ps at SS / FF, with 21 slew misses against 152 on the closure
+  build. Its ECO repaired every setup, hold and slew miss on its estimates (setup +40.4 ps at SS),
+  but its route stopped twice with DRT-1231 on one register's D pin; the ECO's legalization now
+  keeps a site free beside each cell it moves (`fe41535`), and the ECO runs again. No sign-off has
+  run on this build yet.
 
 RTL freeze: the RTL is frozen at commit `3871b35`. From there on an RTL change needs a reason from
 a report, a review or a failing test, given in its commit. Since then the lane's assertions
@@ -52,13 +52,15 @@ Targets and results
 Each figure names its run. The top's "tree" and "global route" figures are the flow's own, on
 placement and global-route parasitics, and its "after the ECO" figures the final report's on the
 extracted layout, from the closure build (synthesis to the tree at commit `4931010`, global and
-detailed route at `29571b3`, ECO at `6612917`; `runs/cwe_top_closure.rst`). The lane's figures come from its
+detailed route at `29571b3`, ECO at `6612917`; `runs/cwe_top_closure.rst`), the last top with a whole
+sign-off run; where the bounded-wire build (commit `263d204` to its route) has a figure, the row
+gives it too. The lane's figures come from its
 `signoff` run on the build of commit `4931010`, which repeated those of `96b3302`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 850 MHz at SS, 5% OCV, 35/8 ps uncertainty | lane: setup +0.0876 ns at SS, hold +0.0051 ns at FF (`signoff`, SIGNOFF PASS); top, tree: setup +7.0 ps at SS (1 endpoint under the 20 ps margin), hold +10 ps margin; top, global route after its repair: setup -52.2 ps on 1 endpoint (`u_egress.u_port.read_pointer[5][1]` SI), every other endpoint +20 ps or more, hold +10 ps margin; top, after the ECO: setup -113.8 ps at SS (ingress `position[5]`), hold +0.6 ps at SS and +7.9 ps at FF; top, last signed-off layout (`58a1a96`): setup -446.6 ps, hold -310.6 ps | `runs/cwe_lane_route.rst`, `runs/cwe_top_closure.rst`, `runs/cwe_top_signoff.rst` |
-| clock insertion, port skew | 600 ps at SS, allowed to rise by 50; port registers within 5% of the period of the mean | top, tree: mean 615.3 ps at SS and 399.0 ps at FF, port registers within 33.0 ps (SS) and 25.1 ps (FF); global route: mean 712.0 / 466.2 ps, port registers within 23.1 / 29.3 ps, none over 58.8; the mean at global route is 62 ps over the allowed 650; last signed-off layout: up to 243 ps | `runs/cwe_top_closure.rst` |
+| core clock | 850 MHz at SS, 5% OCV, 35/8 ps uncertainty | lane: setup +0.0876 ns at SS, hold +0.0051 ns at FF (`signoff`, SIGNOFF PASS); top, tree: setup +7.0 ps at SS (1 endpoint under the 20 ps margin), hold +10 ps margin; top, global route after its repair: setup -52.2 ps on 1 endpoint (`u_egress.u_port.read_pointer[5][1]` SI), every other endpoint +20 ps or more, hold +10 ps margin; top, after the ECO: setup -113.8 ps at SS (ingress `position[5]`), hold +0.6 ps at SS and +7.9 ps at FF; bounded-wire build, global route +20.2 ps, routed and extracted before its ECO -45.0 ps at SS, hold -61.4 ps at SS and -31.4 ps at FF; top, last signed-off layout (`58a1a96`): setup -446.6 ps, hold -310.6 ps | `runs/cwe_lane_route.rst`, `runs/cwe_top_closure.rst`, `runs/cwe_top_signoff.rst` |
+| clock insertion, port skew | 600 ps at SS, allowed to rise by 50; port registers within 5% of the period of the mean | top, tree: mean 615.3 ps at SS and 399.0 ps at FF, port registers within 33.0 ps (SS) and 25.1 ps (FF); global route: mean 712.0 / 466.2 ps, port registers within 23.1 / 29.3 ps, none over 58.8; the mean at global route is 62 ps over the allowed 650; bounded-wire build: tree 591.4 / 375.9 ps within 23.8 / 22.0 ps, global route 645.5 / 416.8 ps within 17.5 / 15.1 ps, routed (ECO's reading at SS) 550.9 ps within 28.1 ps; last signed-off layout: up to 243 ps | `runs/cwe_top_closure.rst` |
 | hold repair | (cell count) | top: 816 hold cells after the tree, 159 more at global route and 25 in the ECO, against 1,187 and 323 in the rebuild with the chain tails | `runs/cwe_top_closure.rst` |
 | I/O budgets | 470 ps ingress and egress, 5 ns ring | reset-gated handshakes timed over two cycles (design review D4); at global route the ingress and egress paths meet with 20 ps in hand; after the ECO, extracted, ingress paths miss by up to 113.8 ps at SS | `runs/cwe_top_closure.rst` |
 | throughput | at most 4,700 cycles per block | 4,671 (worst of workload 4,671, random 4,636, dictionary 4,378) | top testbench, `runs/throughput.rst` |
@@ -87,22 +89,16 @@ and the project's own checks, each seen failing on a bad input (`make check-faul
 
 Open, each with its row in `signoff/pending` where it has a figure:
 
+- the top's sign-off: the bounded-wire build's ECO, run again with the padded legalization, and a
+  whole `signoff` run on its database; until then the pending rows hold the closure build's
+  sign-off figures;
+- flat timing across the hierarchy: on the closure build it reads setup -113.8 ps at SS, shift
+  hold -27.6 ps at SS, and func hold -10.3 ps at FF inside lanes 1, 5 and 7, whose clock pins hung
+  95 um from the trunk buffers with 261 to 292 ps of slew at FF; in the bounded-wire build every
+  lane hangs on its tap, and the ECO gives a far lane clock pin its own buffer;
 - the lane's hold slack of 5.1 ps at FF, within the 4 to 6 ps by which flat timing reads a
-  block's hold worse; the top's flat check judges it;
-- the top on the current flow: setup at SS after the ECO, -113.8 ps on the ingress paths along the
-  north strip. Their cause is found: gates that serve both the north strip and the spine stood in
-  the spine, so these paths crossed the upper row of lanes twice. The fence rule that joins such
-  gates to the north strip is committed (`3e64226`); a trial build with it reached global route
-  with every setup endpoint at +20 ps or more at SS and a mean insertion of 642.1 ps (within
-  600 + 50); routed (0 violations) and extracted before any ECO it reads setup -48.0 ps at SS
-  (TNS -824.4 ps, against -108.7 and -3,617.8 ps for the closure build), on the CRC check's bits; the whole `signoff` run on the ECO's database; the mean clock insertion of 712.0 ps at
-  SS at global route, against the specification's 600 ps allowed to rise by 50 (the trunk's
-  wires moved the taps apart by up to 87 ps, and every tap was brought to the latest);
-- the branch balance after the tree hangs the four lanes of columns 1 and 3 above their tap, on
-  the trunk, where the tap balance at global route cannot move them;
-- on the last routed top (`58a1a96`): setup, hold, port skew, slew, routing, DRC, LVS and IR drop,
-  whose figures stay in `signoff/pending` until the new top is signed off;
-- flat timing across the hierarchy, which needs the routed top;
+  block's hold worse; the flat check judges it;
+- the hand-off views and reports of the top, and release 1.0, which wait for the signed top;
 - `make signoff` from a clean checkout in one go has not run; its stages and checks ran one by one.
 
 Known weaknesses: `u_egress.g_lane[1].u_lane.hold_clk` gates 134 registers that placement
