@@ -668,6 +668,12 @@ With every lane on its own tap, func hold inside the lanes is met at FF (+0.9 ps
 on the closure build). The shift hold misses are those that the ECO repairs. Setup reads worse flat
 than in the flow's timing with the lane views on two endpoints: ``u_egress.u_port.count[2]`` and
 ``count[1]`` at -78.0 and -73.0 ps flat, against -38.1 and -33.1 ps in the flow's final report;
-``held[20]`` and ``stage1_data[84]`` read the same in both (-45.0, -36.8 ps). The difference on the
-``count`` paths lies between the lane's view and its netlist and has not yet been read from the
-paths.
+``held[20]`` and ``stage1_data[84]`` read the same in both (-45.0, -36.8 ps). The full path to
+``count[2]`` (flat, SS) starts at ``egress_ready``, whose 470 ps budget counts from the reference
+register that ``at_mean_arrival`` picks: flat, that is a lane register,
+``g_lane[5].u_lane/u_front.buffer[4][49]`` at 616.5 ps, since the lanes' registers outnumber the
+top's and set the mean; with the lane views, as in the flow and in sign-off, the mean is the top's
+registers' alone (550.9 ps at SS in the ECO's reading of the routed tree). The port paths therefore start later flat, and the flat check's port
+budgets are not those of the top's sign-off. The same path spends 154.7 ps in ``wire17636``
+(``BUFx6f``) and 126.1 ps in ``wire17314`` (``BUFx12f``), global-route wire buffers on routed nets
+that the ECO's ``repair_design`` counts among its 707 long wires.
