@@ -677,3 +677,14 @@ registers' alone (550.9 ps at SS in the ECO's reading of the routed tree). The p
 budgets are not those of the top's sign-off. The same path spends 154.7 ps in ``wire17636``
 (``BUFx6f``) and 126.1 ps in ``wire17314`` (``BUFx12f``), global-route wire buffers on routed nets
 that the ECO's ``repair_design`` counts among its 707 long wires.
+
+The run again with the padded legalization (``fe41535``) repaired as before (``eco: 1013 cells
+that may move keep a site free on either side``; wires of 2,856 nets destroyed) and its route,
+17,546 and 1,791 markers after its first two passes, stopped with DRT-1231 on the same pin. Its
+log reads ``eco: DRT-1231 on 1 pins, their wires destroyed, routing again``, but the pattern that
+took the pin's name from the router's message, ``{DRT-1231\][^\n]*?Pin (\S+)}``, matched only the
+name's first letter, since one non-greedy quantifier makes a whole Tcl expression non-greedy:
+``findITerm u`` found nothing, and no wire was destroyed in any of the three retries. The pattern
+is now ``{DRT-1231\] Pin (\S+)}`` (checked on the logged line), and a second stop destroys every
+signal wire and routes the whole design from its global route guides. At this commit the third
+ECO's retry is still routing; no ECO of the bounded-wire build has finished.

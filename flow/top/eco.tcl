@@ -448,25 +448,45 @@ if {[env_var_exists_and_non_empty DETAILED_ROUTE_ARGS]} {
 set route_args [concat [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
   -output_maze $::env(RESULTS_DIR)/maze.log] $route_args]
 
-# Should the router still find a pin without access, that pin's net loses its wire and the route
-# runs once more
-utl::teeStringBegin
-set failed [catch {log_cmd detailed_route {*}$route_args} message]
-set route_log [utl::teeStringEnd]
-if {$failed} {
-  set pins [regexp -all -inline {DRT-1231\][^\n]*?Pin (\S+)} $route_log]
-  if {![string match *DRT-1231* $message] || ![llength $pins]} {
+# Should the router still find a pin without access (DRT-1231), that pin's net loses its wire and
+# the route runs once more. On the bounded-wire build the same pin
+# (u_egress.g_lane[4].u_lane.held[26] D) stopped the route again after that, in three runs, but
+# the pattern that read the pin's name then matched only its first letter (a non-greedy quantifier
+# makes the whole expression non-greedy in Tcl), so no wire was destroyed. A second stop destroys
+# every signal wire and routes the whole design from its global route guides.
+set attempt 0
+while {1} {
+  utl::teeStringBegin
+  set failed [catch {log_cmd detailed_route {*}$route_args} message]
+  set route_log [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+)} $route_log]
+  if {![string match *DRT-1231* $message] || ![llength $pins] || $attempt >= 2} {
     error $message
   }
-  foreach {line pin_name} $pins {
-    set iterm [$block findITerm $pin_name]
-    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getWire] ne "NULL"} {
-      odb::dbWire_destroy [[$iterm getNet] getWire]
+  incr attempt
+  if {$attempt == 1} {
+    foreach {line pin_name} $pins {
+      set iterm [$block findITerm $pin_name]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getWire] ne "NULL"} {
+        odb::dbWire_destroy [[$iterm getNet] getWire]
+      }
     }
+    utl::warn FLW 4 "eco: DRT-1231 on [expr {[llength $pins] / 2}] pins, their wires destroyed,\
+      routing again"
+  } else {
+    set cleared 0
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+      }
+    }
+    utl::warn FLW 7 "eco: DRT-1231 again on [expr {[llength $pins] / 2}] pins, the wires of all\
+      $cleared signal nets destroyed, routing from the guides"
   }
-  utl::warn FLW 4 "eco: DRT-1231 on [expr {[llength $pins] / 2}] pins, their wires destroyed,\
-    routing again"
-  log_cmd detailed_route {*}$route_args
 }
 
 # Antennas, repaired as in the flow's route stage
