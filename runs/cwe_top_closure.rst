@@ -686,5 +686,5 @@ took the pin's name from the router's message, ``{DRT-1231\][^\n]*?Pin (\S+)}``,
 name's first letter, since one non-greedy quantifier makes a whole Tcl expression non-greedy:
 ``findITerm u`` found nothing, and no wire was destroyed in any of the three retries. The pattern
 is now ``{DRT-1231\] Pin (\S+)}`` (checked on the logged line), and a second stop destroys every
-signal wire and routes the whole design from its global route guides. At this commit the third
-ECO's retry is still routing; no ECO of the bounded-wire build has finished.
+signal wire and routes the whole design from its global route guides. The third ECO's retry, which
+had destroyed nothing either, was stopped; no ECO of the bounded-wire build has finished.

@@ -306,8 +306,8 @@ uncertainty, hold at the worst of SS and FF; a dash means the stage did not meas
      - ``cwe_top_closure.rst``
    * - top bounded-wire build (100 um a driver, shift hold in the flow, ECO clock repairs)
      - top
-     - ``5be63fe`` (to the route), ``263d204`` to ``fe41535`` (ECO)
-     - routed and extracted; ECO stopped twice with DRT-1231, running again
+     - ``5be63fe`` (to the route), ``263d204`` to ``f4d4b31`` (ECO)
+     - routed and extracted; ECO stopped three times with DRT-1231 (retry pattern fixed in ``f4d4b31``)
      - -0.045 routed before the ECO (flat: -0.078); +0.0202 at global route
      - -1.318 routed before the ECO
      - -0.0614 at SS, -0.0314 at FF before the ECO (1,131 tree and 78 global route hold cells)

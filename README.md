@@ -36,9 +36,11 @@ as a top level (`cwe_top`) that places a hardened lane partition (`cwe_lane`, 8 
   zero violations in 58 minutes. Extracted before the ECO it reads setup -45.0 ps at SS (TNS
   -1,318.1 ps) and hold -61.4 / -31.4 ps at SS / FF, with 21 slew misses against 152 on the closure
   build. Its ECO repaired every setup, hold and slew miss on its estimates (setup +40.4 ps at SS),
-  but its route stopped twice with DRT-1231 on one register's D pin; the ECO's legalization now
-  keeps a site free beside each cell it moves (`fe41535`), and the ECO runs again. No sign-off has
-  run on this build yet.
+  but its route stopped with DRT-1231 on one register's D pin in three runs, the last with the
+  moved cells padded (`fe41535`). Its retry destroyed no wire, since the pattern that read the pin's
+  name from the router's message matched only its first letter; the pattern is fixed, and a second
+  stop now routes the whole design again from its guides (`f4d4b31`). No ECO of this build has
+  finished and no sign-off has run on it.
 
 RTL freeze: the RTL is frozen at commit `3871b35`. From there on an RTL change needs a reason from
 a report, a review or a failing test, given in its commit. Since then the lane's assertions
@@ -89,9 +91,9 @@ and the project's own checks, each seen failing on a bad input (`make check-faul
 
 Open, each with its row in `signoff/pending` where it has a figure:
 
-- the top's sign-off: the bounded-wire build's ECO, run again with the padded legalization, and a
-  whole `signoff` run on its database; until then the pending rows hold the closure build's
-  sign-off figures;
+- the top's sign-off: the bounded-wire build's ECO, run again with the fixed retry, and a whole
+  `signoff` run on its database; until then the pending rows hold the closure build's sign-off
+  figures;
 - flat timing across the hierarchy: on the closure build it reads setup -113.8 ps at SS, shift
   hold -27.6 ps at SS, and func hold -10.3 ps at FF inside lanes 1, 5 and 7, whose clock pins hung
   95 um from the trunk buffers with 261 to 292 ps of slew at FF; in the bounded-wire build every
