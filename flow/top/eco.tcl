@@ -454,6 +454,8 @@ set route_args [concat [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
 # the pattern that read the pin's name then matched only its first letter (a non-greedy quantifier
 # makes the whole expression non-greedy in Tcl), so no wire was destroyed. A second stop destroys
 # every signal wire and routes the whole design from its global route guides.
+# The repaired, legalized and globally routed database, for reading a stop of the route
+log_cmd write_db $::env(RESULTS_DIR)/6_eco_placed.odb
 set attempt 0
 while {1} {
   utl::teeStringBegin
