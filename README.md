@@ -40,7 +40,8 @@ as a top level (`cwe_top`) that places a hardened lane partition (`cwe_lane`, 8 
   moved cells padded (`fe41535`). Its retry destroyed no wire, since the pattern that read the pin's
   name from the router's message matched only its first letter; the pattern is fixed, and a second
   stop now routes the whole design again from its guides (`f4d4b31`). No ECO of this build has
-  finished and no sign-off has run on it.
+  finished and no whole sign-off has run on it; sign-off's drc check alone passes on its routed
+  database before the ECO (366 of 1,830 windows), without the closure build's width markers.
 
 RTL freeze: the RTL is frozen at commit `3871b35`. From there on an RTL change needs a reason from
 a report, a review or a failing test, given in its commit. Since then the lane's assertions
