@@ -704,3 +704,12 @@ of the ECO's::
 The 18 M6.W.3 and 4 M7.W.3 markers of the closure build are gone. This is no sign-off of the top:
 the ECO changes cells and signal wires, though not the trunk and tap wires that broke the rule. The
 pending row for drc is removed, so that the next whole run judges the rule without it.
+
+A fourth ECO run, with the fixed retry and the database written before its route
+(``6_eco_placed.odb``), repeats the third exactly up to its route (17,546 markers after the first
+pass). Read from that database, the pin's register ``u_egress.g_lane[4].u_lane.held[26]`` (SDFHx1,
+MX, at (371.898, 149.850) um) has no other cell within 1 um in its row, was neither moved nor
+resized by the ECO, and its D net ``_07923_`` (from ``_19002_``, OA211x2, 47 um west and 23 um
+south, to it and ``_20991_`` A2) keeps its routed wire. So neither a cell beside it nor a changed
+wire explains the stop; the cause is not yet found. The run was still routing when this record was
+written.
