@@ -710,6 +710,8 @@ A fourth ECO run, with the fixed retry and the database written before its route
 pass). Read from that database, the pin's register ``u_egress.g_lane[4].u_lane.held[26]`` (SDFHx1,
 MX, at (371.898, 149.850) um) has no other cell within 1 um in its row, was neither moved nor
 resized by the ECO, and its D net ``_07923_`` (from ``_19002_``, OA211x2, 47 um west and 23 um
-south, to it and ``_20991_`` A2) keeps its routed wire. So neither a cell beside it nor a changed
-wire explains the stop; the cause is not yet found. The run was still routing when this record was
+south, to it and ``_20991_`` A2) keeps its routed wire. Of the seven cells in the rows above and
+below within 0.5 um, three were compared with the routed database (``wire17924``, a BUFx16f directly
+below, ``_20944_`` and ``_23929_``) and stand there with the same masters. No cell beside it and no
+changed wire was found to explain the stop; the cause is not yet found. The run was still routing when this record was
 written.
