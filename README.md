@@ -56,7 +56,7 @@ Each figure names its run. The top's "tree" and "global route" figures are the f
 placement and global-route parasitics, and its "after the ECO" figures the final report's on the
 extracted layout, from the closure build (synthesis to the tree at commit `4931010`, global and
 detailed route at `29571b3`, ECO at `6612917`; `runs/cwe_top_closure.rst`), the last top with a whole
-sign-off run; where the bounded-wire build (commit `263d204` to its route) has a figure, the row
+sign-off run; where the bounded-wire build (flow of commit `5be63fe` to its route) has a figure, the row
 gives it too. The lane's figures come from its
 `signoff` run on the build of commit `4931010`, which repeated those of `96b3302`.
 
