@@ -713,5 +713,4 @@ resized by the ECO, and its D net ``_07923_`` (from ``_19002_``, OA211x2, 47 um 
 south, to it and ``_20991_`` A2) keeps its routed wire. Of the seven cells in the rows above and
 below within 0.5 um, three were compared with the routed database (``wire17924``, a BUFx16f directly
 below, ``_20944_`` and ``_23929_``) and stand there with the same masters. No cell beside it and no
-changed wire was found to explain the stop; the cause is not yet found. The run was still routing when this record was
-written.
+changed wire was found to explain the stop; the cause is not yet found. The run was stopped in its route's second pass.
