@@ -114,6 +114,13 @@ check-flat-timing-bad:
 	FLAT_TOP_RESULTS=$(CHECK_TOP_RESULTS) FLAT_LANE_RESULTS=$(CHECK_LANE_RESULTS) \
 	  FLAT_SPEF=$(CHECK_BUILD)/flat_timing_bad/missing.spef WORK_DIR=$(CHECK_BUILD)/flat_timing_bad \
 	  $(EXPECT_FAILURE) "flat_timing: FAIL .* is missing" scripts/flat_timing.sh func
+	if [ -f $(CHECK_TOP_RESULTS)/6_final.v ] && [ -f $(CHECK_TOP_RESULTS)/6_final.spef ]; then \
+	  FLAT_TOP_RESULTS=$(CHECK_TOP_RESULTS) FLAT_LANE_RESULTS=$(CHECK_LANE_RESULTS) \
+	    FLAT_PARTITION_LIBS=$(CHECK_TOP_RESULTS)/6_final.v WORK_DIR=$(CHECK_BUILD)/flat_timing_bad \
+	    $(EXPECT_FAILURE) "flat_timing: FAIL FLAT_PARTITION_LIBS names 1 files" scripts/flat_timing.sh func; \
+	else \
+	  echo "check-flat-timing-bad: no routed top yet, so the reference pass's view case is not run"; \
+	fi
 	if [ -f $(CHECK_LANE_RESULTS)/6_final.v ] && [ -f $(CHECK_LANE_RESULTS)/6_final.spef ]; then \
 	  mkdir -p $(CHECK_BUILD)/flat_timing_bad/tight && \
 	  sed 's/-period 1176 /-period $(FLAT_TIGHT_PERIOD) /' constraints/cwe_lane.func.sdc \

@@ -23,6 +23,13 @@ set top [setting FLAT_TOP cwe_top]
 set mode [setting FLAT_MODE func]
 # The hardened partition, left empty to time one level alone
 set partition [expr {[info exists ::env(FLAT_PARTITION)] ? $::env(FLAT_PARTITION) : ""}]
+# Pass "reference" times the top alone with each partition as its timing view, only to name the
+# register that each at_mean_arrival of the constraints chooses there; pass "flat" judges.
+set pass [setting FLAT_PASS flat]
+if {$pass ni {flat reference}} {
+  puts "flat_timing: FAIL FLAT_PASS is $pass, not flat or reference"
+  exit 1
+}
 set netlists [setting FLAT_NETLISTS]
 set spef [setting FLAT_SPEF]
 set sdc_files [setting FLAT_SDC]
@@ -31,7 +38,19 @@ set sram_lib [file join [setting FLAT_PLATFORM] lib NLDM]
 foreach file [concat $netlists $spef $sdc_files] {
   need $file
 }
-if {$partition ne ""} {
+set view_libs {}
+if {$pass eq "reference"} {
+  # Slow view first, in the order of the corners below
+  set view_libs [setting FLAT_PARTITION_LIBS]
+  foreach file $view_libs {
+    need $file
+  }
+  if {[llength $view_libs] != 2} {
+    puts "flat_timing: FAIL FLAT_PARTITION_LIBS names [llength $view_libs] files, not the slow and fast views"
+    exit 1
+  }
+  set netlists [lrange $netlists 0 0]
+} elseif {$partition ne ""} {
   set partition_spef [setting FLAT_PARTITION_SPEF]
   need $partition_spef
 }
@@ -52,6 +71,9 @@ foreach {corner kit_corner} {slow SS fast FF} {
   foreach sram {fakeram7_128x64 fakeregfile_128x64} {
     need [file join $sram_lib $sram.lib]
     read_liberty -corner $corner [file join $sram_lib $sram.lib]
+  }
+  if {[llength $view_libs]} {
+    read_liberty -corner $corner [lindex $view_libs [expr {$corner eq "slow" ? 0 : 1}]]
   }
 }
 
@@ -85,7 +107,7 @@ if {[llength $missing]} {
 # Parasitics of each level, the partition's under each of its instances
 read_spef $spef
 set instances {}
-if {$partition ne ""} {
+if {$partition ne "" && $pass eq "flat"} {
   set instances [get_cells -hierarchical -filter "ref_name == $partition"]
   if {[llength $instances] == 0} {
     puts "flat_timing: FAIL no instance of $partition in $top"
@@ -132,6 +154,39 @@ foreach file $sdc_files {
   read_sdc $file
 }
 set_propagated_clock [all_clocks]
+
+# The reference pass ends here, with the register that each at_mean_arrival chose
+if {$pass eq "reference"} {
+  if {![array exists ::clock_arrival::chosen] || ![array size ::clock_arrival::chosen]} {
+    puts "flat_timing: FAIL $mode chose no reference register at $top alone"
+    exit 1
+  }
+  foreach key [lsort [array names ::clock_arrival::chosen]] {
+    lassign [split $key ,] clock label
+    set found [get_pins -quiet $label]
+    if {[llength $found] != 1 || [get_full_name $found] ne [get_full_name $::clock_arrival::chosen($key)]} {
+      puts "flat_timing: FAIL $mode reference $label of $clock is not found again by its name"
+      exit 1
+    }
+    puts "flat_timing: reference $clock $label"
+  }
+  # The value of each "set NAME [mean_clock_arrival CLOCK CORNER]", read back from the variable,
+  # since measuring again after the exceptions took over 25 minutes
+  foreach file $sdc_files {
+    set handle [open $file]
+    set text [read $handle]
+    close $handle
+    foreach {line name clock corner} [regexp -all -inline -line \
+        {^\s*set (\S+) \[mean_clock_arrival (\S+) (\S+)\]} $text] {
+      if {![info exists ::$name]} {
+        puts "flat_timing: FAIL $mode $name is not set by $file"
+        exit 1
+      }
+      puts [format "flat_timing: mean %s %s %.3f" $clock $corner [set ::$name]]
+    }
+  }
+  exit 0
+}
 
 # The SRAMs have only a typical view, so their delays carry 10% instead of the 5% of OCV
 foreach sram {fakeram7_128x64 fakeregfile_128x64} {

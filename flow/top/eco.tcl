@@ -326,10 +326,10 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-# Each cell that may move keeps one site free on either side. On the bounded-wire build the
-# router stopped twice with DRT-1231 (u_egress.g_lane[4].u_lane.held[26] D without an access
-# point), the second time after that net's wires had been destroyed, so the cause lies in what
-# the legalization put beside the pin, not in the wires.
+# Each cell that may move keeps one site free on either side, so that a moved cell does not take
+# the pin access of its neighbours. On the bounded-wire build the router stopped with DRT-1231
+# (u_egress.g_lane[4].u_lane.held[26] D without an access point) with and without this padding;
+# see the retry below.
 set padded 0
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED" && ![[$inst getMaster] isBlock]} {
@@ -449,7 +449,11 @@ set route_args [concat [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
   -output_maze $::env(RESULTS_DIR)/maze.log] $route_args]
 
 # Should the router still find a pin without access (DRT-1231), that pin's net loses its wire and
-# the route runs once more. On the bounded-wire build the same pin
+# the route runs once more. The router gives DRT-1231 in a worker where a wire of the net reaches
+# into the pin's shape inside the worker's box while every access point of the pin lies outside
+# it. On the bounded-wire build the stopping pin's kept M2 wire ends on its preferred access point
+# 7.75 nm inside the pin's left edge, so a box edge between the two would stop the route there; a
+# wire routed anew for that net need not end there. On the bounded-wire build the same pin
 # (u_egress.g_lane[4].u_lane.held[26] D) stopped the route again after that, in three runs, but
 # the pattern that read the pin's name then matched only its first letter (a non-greedy quantifier
 # makes the whole expression non-greedy in Tcl), so no wire was destroyed. A second stop destroys
