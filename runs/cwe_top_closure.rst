@@ -714,3 +714,35 @@ south, to it and ``_20991_`` A2) keeps its routed wire. Of the seven cells in th
 below within 0.5 um, three were compared with the routed database (``wire17924``, a BUFx16f directly
 below, ``_20944_`` and ``_23929_``) and stand there with the same masters. No cell beside it and no
 changed wire was found to explain the stop; the cause is not yet found. The run was stopped in its route's second pass.
+
+Flat timing against the top's reference register
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flat check (``scripts/flat_timing.sh``, ``3a65ac8``) now counts the port budgets from the same
+register as the top's own timing. A first sta pass times the top alone with the lanes as their
+timing views, exactly as the top is signed off, and names the register that each
+``at_mean_arrival`` of the mode's constraints chooses there, with the value of each
+``mean_clock_arrival``; the flat pass reads a copy of the constraints (under the check's work
+folder) with those in place of the calls. Run on the bounded-wire build's routed database before
+its ECO (``FLAT_TOP_RESULTS=build/top_back/results/asap7/cwe_top/base scripts/flat_timing.sh``)::
+
+  flat_timing: reference core_clk u_egress.g_lane[0].u_lane.capture_data[45]$_DFF_P_/CLK
+  flat_timing: reference ring_clk u_ring_reset_sync.reset_out_n$_DFF_PN0_/CLK
+  flat_timing: mean core_clk slow 550.696
+  flat_timing: FAIL func setup slow worst slack -52.4 ps
+  flat_timing: ok func hold slow worst slack 9.7 ps
+  flat_timing: ok func hold fast worst slack 0.9 ps
+  flat_timing: reference scan_clk u_egress.u_format.lane_crc[4][6]$_SDFFCE_PN0P_/CLK
+  flat_timing: ok shift setup slow worst slack 4230.4 ps
+  flat_timing: FAIL shift hold slow worst slack -60.6 ps
+  flat_timing: FAIL shift hold fast worst slack -35.9 ps
+
+The core tree's mean at the top alone, 550.7 ps at SS, equals the ECO's reading of the routed tree
+(550.9 ps). Func setup at ``u_egress.u_port.count[2]`` reads -52.4 ps against -78.0 ps with the flat
+mean, and 14.3 ps worse than in the flow's final report (-38.1 ps); ``held[20]`` and
+``stage1_data[84]`` read as before (-45.0, -36.8 ps). The shift hold misses, on
+``u_ring_node.u_crossing.fetch_data[*]`` (scan_clk through the ring tree to the core tree), do not
+depend on the port reference and are those that the ECO repairs. Measuring ``mean_clock_arrival``
+again after the constraints' exceptions did not end within the check's 30 minutes, so the pass
+reads the value back from the variable that the constraints set. A view file list of one file fails
+as intended (``make check-flat-timing-bad``).
