@@ -118,6 +118,24 @@ foreach inst [$block getInsts] {
 utl::report "eco: $turned cells turned to their row's orientation"
 
 source $::env(TOP_FLOW_DIR)/repair_design.tcl
+# The ECO repairs slew and capacitance without the wire bound. Placement and global routing bound
+# each driver to TOP_MAX_WIRE_LENGTH um because their estimates read long lines too fast; here the
+# untouched nets carry their extracted parasitics, so the resizer reads their real slew. With the
+# bound, the ECO of the bounded-wire build put 780 buffers on the 707 routed nets over 100 um, where
+# the extracted layout had 21 slew misses, 281 of them in one 25 x 12 um spot of the spine at
+# (140, 148) um, and its detailed route stalled there at 2,384 violations.
+if {$::env(TOP_ECO_MAX_WIRE_LENGTH) == 0} {
+  proc ::repair_design_helper {} {
+    puts "Perform buffer insertion and gate resizing..."
+    set args [list -verbose]
+    append_env_var args CAP_MARGIN -cap_margin 1
+    append_env_var args SLEW_MARGIN -slew_margin 1
+    append_env_var args MATCH_CELL_FOOTPRINT -match_cell_footprint 0
+    log_cmd repair_design {*}$args
+  }
+} else {
+  set ::env(TOP_MAX_WIRE_LENGTH) $::env(TOP_ECO_MAX_WIRE_LENGTH)
+}
 
 # Nets that the repair changes get estimates from the global route, and all others keep their
 # extracted values. repair_timing selects this source itself on a routed design, but
@@ -460,7 +478,22 @@ set route_args [concat [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
 # every signal wire and routes the whole design from its global route guides.
 # The repaired, legalized and globally routed database, for reading a stop of the route
 log_cmd write_db $::env(RESULTS_DIR)/6_eco_placed.odb
+# With TOP_ECO_ROUTE_ALL, every signal wire is destroyed and the whole design is routed from its
+# global route guides. On the bounded-wire build the incremental route stopped with DRT-1231 in
+# each of five runs, always in its third pass, on three different pins (the retry's new wire for
+# the first pin's net let the route on to another), while the route from the guides passed.
 set attempt 0
+if {$::env(TOP_ECO_ROUTE_ALL)} {
+  set cleared 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
+  }
+  utl::report "eco: the wires of all $cleared signal nets destroyed, routing from the guides"
+  set attempt 2
+}
 while {1} {
   utl::teeStringBegin
   set failed [catch {log_cmd detailed_route {*}$route_args} message]

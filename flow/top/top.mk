@@ -98,10 +98,16 @@ top-final: top-extract $(LANE_RESULTS)/6_final.gds
 TOP_ECO_RESULTS := $(TOP_WORK)/results/asap7/cwe_top/eco
 # The ECO's database is the signed one: sign-off, the project's checks and the hand-off read it
 TOP_SIGNED_RESULTS := $(TOP_ECO_RESULTS)
+# The ECO's wire bound for repair_design in um, 0 for none, and whether it routes every signal net
+# again from the guides (1) or only those that it changed (0); eco.tcl gives the reasons. They are
+# set here rather than in config.mk, whose content the tree stage's restart rule reads.
+TOP_ECO_MAX_WIRE_LENGTH ?= 0
+TOP_ECO_ROUTE_ALL ?= 1
 top-eco: top-final
 	$(TOP_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/top/eco.tcl RUN_LOG_NAME_STEM=6_eco \
 	  TOP_ROUTED=$(TOP_RESULTS)/6_final.odb TOP_ROUTED_SPEF=$(TOP_RESULTS)/6_final.spef \
-	  TOP_ROUTED_SDC=$(CURDIR)/constraints/cwe_top.flow.sdc
+	  TOP_ROUTED_SDC=$(CURDIR)/constraints/cwe_top.flow.sdc \
+	  TOP_ECO_MAX_WIRE_LENGTH=$(TOP_ECO_MAX_WIRE_LENGTH) TOP_ECO_ROUTE_ALL=$(TOP_ECO_ROUTE_ALL)
 	cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_final.sdc
 	$(TOP_FLOW) FLOW_VARIANT=eco do-6_report do-gds
 
