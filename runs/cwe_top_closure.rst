@@ -746,3 +746,38 @@ depend on the port reference and are those that the ECO repairs. Measuring ``mea
 again after the constraints' exceptions did not end within the check's 30 minutes, so the pass
 reads the value back from the variable that the constraints set. A view file list of one file fails
 as intended (``make check-flat-timing-bad``).
+
+Fifth ECO run of the bounded-wire build: the retry, and a stall in the spine
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make top-eco NUM_CORES=14`` at ``3a65ac8`` (ECO of ``e85ba9b``) repaired exactly as the runs
+before (``eco before slow: setup_wns -51.5, hold_wns -61.4 ps``, 83 setup, 15 hold endpoints, 21
+slew misses; ``eco repaired slow: setup_wns 40.4, hold_wns 21.4``, ``fast: hold_wns 10.0``). Its
+route then went::
+
+  [ERROR DRT-1231] Pin u_egress.g_lane\[4\].u_lane.held\[26\]$_DFF_P_/D does not have access point
+  [WARNING FLW-0004] eco: DRT-1231 on 1 pins, their wires destroyed, routing again
+  [ERROR DRT-1231] Pin u_egress.u_port.egress_data\[88\]$_DFF_P_/SI does not have access point
+  [WARNING FLW-0007] eco: DRT-1231 again on 1 pins, the wires of all 26393 signal nets destroyed, routing from the guides
+  ...
+  Took 4403 seconds: detailed_route ...
+  eco: detailed route left 2384 violations
+
+The fixed retry destroyed the first pin's wire, and the route passed that pin and stopped in the
+same (third) pass on another. The router gives DRT-1231 in ``FlexDRWorker::initNet_term_helper``
+when none of a pin's access points lies inside the worker's box, for a pin that a wire of its net
+reaches inside the box; the first pin's kept M2 wire ends on its preferred access point 7.75 nm
+inside the pin's left edge, which a box edge can fall between. The route from the guides passed
+every pass without DRT-1231 but stalled: 20,442, 5,656 and 5,128 violations after its first three
+passes, then 2,486 from the ninth pass on, and 2,384 after the 64th. Of the 2,389 markers of the
+tenth pass, 1,094 lie in one 20 um square of the spine at (140, 140) um and almost all others along
+the spine at y = 151 to 157 um (shorts 818, end-of-line keep-out 741, spacing 349). In the 25 x 12
+um box at (140, 148) um the ECO's database holds 289 cells more than the routed one, 281 of them
+BUFx2 wire buffers of ``repair_design``: the 100 um bound put 780 buffers on 707 routed nets where
+the extracted layout had 21 slew misses, and many of those nets pass the spine at that point. The
+run went on to fill and wrote a database with the violations; it is not used.
+
+Fix (``2387f6e``): on the routed database the untouched nets carry their extracted parasitics, so
+the resizer reads their real slew and the ECO repairs without the bound (``TOP_ECO_MAX_WIRE_LENGTH``
+0); and it routes every signal net from the guides (``TOP_ECO_ROUTE_ALL`` 1), since the incremental
+route stopped with DRT-1231 in all five runs.
