@@ -781,3 +781,37 @@ Fix (``2387f6e``): on the routed database the untouched nets carry their extract
 the resizer reads their real slew and the ECO repairs without the bound (``TOP_ECO_MAX_WIRE_LENGTH``
 0); and it routes every signal net from the guides (``TOP_ECO_ROUTE_ALL`` 1), since the incremental
 route stopped with DRT-1231 in all five runs.
+
+Sixth ECO run of the bounded-wire build: routed clean
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make top-eco NUM_CORES=14`` at ``2387f6e``, ECO without the wire bound and with the route from
+the guides. Without the bound ``repair_design`` took 8 s and the ECO changed 392 cells, against
+1,013 with it::
+
+  eco repaired slow: setup_wns 40.1, setup_tns 0.0, hold_wns 21.4, hold_tns 0.0 ps
+  eco repaired fast: setup_wns 217.2, setup_tns 0.0, hold_wns 10.0, hold_tns 0.0 ps
+  eco repaired: 0 setup and 0 hold endpoints failing, 4 slew and 0 capacitance violations, ...
+  eco: 392 new, resized or moved cells, wires of 1448 nets destroyed (652 nets beside them)
+  eco: the wires of all 28431 signal nets destroyed, routing from the guides
+  [INFO DRT-0199]   Number of violations = 16318.     (first pass)
+  [INFO DRT-0199]   Number of violations = 2440.      (second pass)
+  [INFO DRT-0199]   Number of violations = 0.         (eighth pass)
+  eco: detailed route left 0 violations
+
+The route from the guides took the course of the build's first route (15,172 and 2,142 markers
+after its first two passes, zero after the seventh), with no DRT-1231, and about 70 minutes. The
+final report of the eco variant (``6_report.log``, extracted at each corner)::
+
+  final slow setup_wns_ps -38.8
+  final slow setup_tns_ps -666.3
+  final slow hold_wns_ps 19.7
+  final fast setup_wns_ps 205.5
+  final fast hold_wns_ps 4.8
+
+Hold is met at both corners (-61.4 / -31.4 ps before the ECO). Setup is -38.8 ps at SS (TNS -666.3,
+against -45.0 / -1,318.1 ps before): the repair's 40 ps margin was spent, since every net was
+routed again rather than only the changed ones, so the estimate of +40.1 ps does not carry to the
+new route. The worst endpoints are the egress format's ``stage1_data`` (-38.8 ps at
+``stage1_data[10]``), the egress lane slice 2's ``held`` registers (-28.6 ps) and lane 7's capture
+gate enable (-28.3 ps). No whole sign-off has run on this database yet.
