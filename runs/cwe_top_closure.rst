@@ -800,7 +800,7 @@ the guides. Without the bound ``repair_design`` took 8 s and the ECO changed 392
   eco: detailed route left 0 violations
 
 The route from the guides took the course of the build's first route (15,172 and 2,142 markers
-after its first two passes, zero after the seventh), with no DRT-1231, and about 70 minutes. The
+after its first two passes, zero after the seventh), with no DRT-1231, in 3,213 s (54 minutes). The
 final report of the eco variant (``6_report.log``, extracted at each corner)::
 
   final slow setup_wns_ps -38.8

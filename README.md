@@ -35,13 +35,13 @@ as a top level (`cwe_top`) that places a hardened lane partition (`cwe_lane`, 8 
 - The bounded-wire build, from synthesis with all of these (`make top-eco NUM_CORES=14`), routed to
   zero violations in 58 minutes. Extracted before the ECO it reads setup -45.0 ps at SS (TNS
   -1,318.1 ps) and hold -61.4 / -31.4 ps at SS / FF, with 21 slew misses against 152 on the closure
-  build. Its ECO repaired every setup, hold and slew miss on its estimates (setup +40.4 ps at SS),
-  but its route stopped with DRT-1231 on one register's D pin in three runs, the last with the
-  moved cells padded (`fe41535`). Its retry destroyed no wire, since the pattern that read the pin's
-  name from the router's message matched only its first letter; the pattern is fixed, and a second
-  stop now routes the whole design again from its guides (`f4d4b31`). No ECO of this build has
-  finished and no whole sign-off has run on it; sign-off's drc check alone passes on its routed
-  database before the ECO (366 of 1,830 windows), without the closure build's width markers.
+  build. Its ECO's incremental route stopped with DRT-1231 in five runs, and with the 100 um wire
+  bound the ECO put 281 wire buffers in one spot of the spine, where a route from the guides stalled
+  at 2,384 violations. The ECO now repairs without the bound and routes every net from the guides
+  (`2387f6e`): 392 changed cells, zero violations in 54 minutes, and in the eco variant's final
+  report setup -38.8 ps at SS (TNS -666.3 ps) and hold +19.7 / +4.8 ps at SS / FF
+  (`runs/cwe_top_closure.rst`). No whole sign-off has run on that database; sign-off's drc check
+  alone passed on the routed database before the ECO (366 of 1,830 windows).
 
 RTL freeze: the RTL is frozen at commit `3871b35`. From there on an RTL change needs a reason from
 a report, a review or a failing test, given in its commit. Since then the lane's assertions
@@ -62,7 +62,7 @@ gives it too. The lane's figures come from its
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 850 MHz at SS, 5% OCV, 35/8 ps uncertainty | lane: setup +0.0876 ns at SS, hold +0.0051 ns at FF (`signoff`, SIGNOFF PASS); top, tree: setup +7.0 ps at SS (1 endpoint under the 20 ps margin), hold +10 ps margin; top, global route after its repair: setup -52.2 ps on 1 endpoint (`u_egress.u_port.read_pointer[5][1]` SI), every other endpoint +20 ps or more, hold +10 ps margin; top, after the ECO: setup -113.8 ps at SS (ingress `position[5]`), hold +0.6 ps at SS and +7.9 ps at FF; bounded-wire build, global route +20.2 ps, routed and extracted before its ECO -45.0 ps at SS, hold -61.4 ps at SS and -31.4 ps at FF; top, last signed-off layout (`58a1a96`): setup -446.6 ps, hold -310.6 ps | `runs/cwe_lane_route.rst`, `runs/cwe_top_closure.rst`, `runs/cwe_top_signoff.rst` |
+| core clock | 850 MHz at SS, 5% OCV, 35/8 ps uncertainty | lane: setup +0.0876 ns at SS, hold +0.0051 ns at FF (`signoff`, SIGNOFF PASS); top, tree: setup +7.0 ps at SS (1 endpoint under the 20 ps margin), hold +10 ps margin; top, global route after its repair: setup -52.2 ps on 1 endpoint (`u_egress.u_port.read_pointer[5][1]` SI), every other endpoint +20 ps or more, hold +10 ps margin; top, after the ECO: setup -113.8 ps at SS (ingress `position[5]`), hold +0.6 ps at SS and +7.9 ps at FF; bounded-wire build, global route +20.2 ps, routed and extracted before its ECO -45.0 ps at SS, hold -61.4 ps at SS and -31.4 ps at FF, after its ECO (final report, `2387f6e`) -38.8 ps at SS, hold +19.7 ps at SS and +4.8 ps at FF; top, last signed-off layout (`58a1a96`): setup -446.6 ps, hold -310.6 ps | `runs/cwe_lane_route.rst`, `runs/cwe_top_closure.rst`, `runs/cwe_top_signoff.rst` |
 | clock insertion, port skew | 600 ps at SS, allowed to rise by 50; port registers within 5% of the period of the mean | top, tree: mean 615.3 ps at SS and 399.0 ps at FF, port registers within 33.0 ps (SS) and 25.1 ps (FF); global route: mean 712.0 / 466.2 ps, port registers within 23.1 / 29.3 ps, none over 58.8; the mean at global route is 62 ps over the allowed 650; bounded-wire build: tree 591.4 / 375.9 ps within 23.8 / 22.0 ps, global route 645.5 / 416.8 ps within 17.5 / 15.1 ps, routed (ECO's reading at SS) 550.9 ps within 28.1 ps; last signed-off layout: up to 243 ps | `runs/cwe_top_closure.rst` |
 | hold repair | (cell count) | top: 816 hold cells after the tree, 159 more at global route and 25 in the ECO, against 1,187 and 323 in the rebuild with the chain tails | `runs/cwe_top_closure.rst` |
 | I/O budgets | 470 ps ingress and egress, 5 ns ring | reset-gated handshakes timed over two cycles (design review D4); at global route the ingress and egress paths meet with 20 ps in hand; after the ECO, extracted, ingress paths miss by up to 113.8 ps at SS | `runs/cwe_top_closure.rst` |
@@ -92,9 +92,9 @@ and the project's own checks, each seen failing on a bad input (`make check-faul
 
 Open, each with its row in `signoff/pending` where it has a figure:
 
-- the top's sign-off: the bounded-wire build's ECO, run again with the fixed retry, and a whole
-  `signoff` run on its database; until then the pending rows hold the closure build's sign-off
-  figures;
+- the top's sign-off: setup -38.8 ps at SS on the bounded-wire build's routed ECO database (its
+  final report), and a whole `signoff` run on that database; until then the pending rows hold the
+  closure build's sign-off figures beside the new ones;
 - flat timing across the hierarchy: on the closure build it reads setup -113.8 ps at SS, shift
   hold -27.6 ps at SS, and func hold -10.3 ps at FF inside lanes 1, 5 and 7, whose clock pins hung
   95 um from the trunk buffers with 261 to 292 ps of slew at FF; in the bounded-wire build every
