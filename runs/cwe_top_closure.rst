@@ -815,3 +815,18 @@ routed again rather than only the changed ones, so the estimate of +40.1 ps does
 new route. The worst endpoints are the egress format's ``stage1_data`` (-38.8 ps at
 ``stage1_data[10]``), the egress lane slice 2's ``held`` registers (-28.6 ps) and lane 7's capture
 gate enable (-28.3 ps). No whole sign-off has run on this database yet.
+
+Flat timing of the sixth ECO database: ``FLAT_TOP_RESULTS=build/top_back/results/asap7/cwe_top/eco
+scripts/flat_timing.sh func shift`` (flat check of ``3a65ac8``)::
+
+  flat_timing: reference core_clk u_ingress.u_port.entry0[62]$_DFF_P_/CLK
+  flat_timing: mean core_clk slow 550.892
+  flat_timing: FAIL func setup slow worst slack -38.8 ps
+  flat_timing: ok func hold slow worst slack 19.7 ps
+  flat_timing: ok func hold fast worst slack 2.9 ps
+  flat_timing: ok shift setup slow worst slack 4301.1 ps
+  flat_timing: ok shift hold slow worst slack 30.5 ps
+  flat_timing: ok shift hold fast worst slack 6.2 ps
+
+Flat, every check but func setup passes, and func setup equals the flow's final report (-38.8 ps);
+func hold at FF reads 1.9 ps worse flat than in the final report (+2.9 against +4.8 ps).
