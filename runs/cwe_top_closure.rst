@@ -830,3 +830,16 @@ scripts/flat_timing.sh func shift`` (flat check of ``3a65ac8``)::
 
 Flat, every check but func setup passes, and func setup equals the flow's final report (-38.8 ps);
 func hold at FF reads 1.9 ps worse flat than in the final report (+2.9 against +4.8 ps).
+
+Sign-off's timing group alone on the sixth ECO database (``signoff run signoff/cwe_top.toml -j 10
+--only timing``, 5,386 s; no sign-off, since the other checks did not run)::
+
+  PASS  parasitics, corners, constrained, exceptions, sdc
+  OPEN  slack  fail setup/func/SS: -0.038756 ns, u_egress.g_lane[2].u_lane.hold_valid$_SDFF_PN0_/QN
+               to u_egress.u_format.stage1_data[10]$_DFF_P_/D; 55 of 14010 endpoints miss, by 0.6663 ns in all
+  OPEN  electrical  slew/func/SS: 36 pins over; worst wire17702/A 0.4224 ns; TT 17, FF 10 pins
+  FAIL  clocks  nothing fails under the pending row cwe_top:clocks:*: remove the row
+  figures: setup_slack_ns=-0.038756 hold_slack_ns=0.004779 timed_endpoints=28390
+
+Port skew and clock slew now pass (class 1), and hold passes in both modes (class 3); the clocks
+pending row is removed. Setup (-38.8 ps) and 36 slew pins at SS, on wire buffers, stay open.
