@@ -499,8 +499,12 @@ The north pins (326) run west to east in the buffer manager's bit order, ingress
 pin order file ``constraints/cwe_top.pins`` holds the exact list. The ring, clock, reset, test
 and scan pins are on the west edge at the spine.
 
-Signals use M1 to M7. Over the lanes the grid is M8 and M9 with M7 straps down to the lanes' M6
-supply pins. The spine and north strip carry the whole stack: M1 and M2 rails, M5, M6 and M7
+Signals use M1 to M7. A net between the spine and the north strip crosses row 1, about 116 um
+with no cell row for a repeater, so it is made a net of its own before the placement's repair:
+a ``BUFx12f`` at the lanes' edge on the driver's side drives it, and the resizer leaves it alone;
+it runs on M4 to M7, so that its vertical part lies on M7 over a lane or on M5 or M7 in a channel
+rather than on M3 (``flow/top/crossing_nets.tcl``). Over the lanes the grid is M8 and M9 with M7
+straps down to the lanes' M6 supply pins. The spine and north strip carry the whole stack: M1 and M2 rails, M5, M6 and M7
 straps up to M8. M7 straps are 0.544 um wide and M8 and M9 straps 1.6 um. M7 carries a pair of
 straps on every lane's centre line and repeats it every 10.824 um, M8 a strap of each net every
 5.4 um and M9 one every 7.2 um, every sixth through a bump column (IR drop below).

@@ -8,36 +8,8 @@
 # forbids an M6 or M7 width that is an even multiple of the layer's minimum (M6.W.3, M7.W.3: 22
 # markers on the closure build's clock wires at twice the width in 366 of 1,830 windows), so those
 # layers take one and a half times, which also takes less room than twice.
-# Every net from the clock muxes down through buffers and gates to the registers is taken, since
-# nets made by insert_buffer are plain signals. Run again before global routing, the rule is
-# replaced on every such net.
-proc clock_net_tree {roots} {
-  set found {}
-  set nets $roots
-  while {[llength $nets]} {
-    set net [lindex $nets end]
-    set nets [lrange $nets 0 end-1]
-    if {[dict exists $found [$net getName]]} {
-      continue
-    }
-    dict set found [$net getName] $net
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set master [[$iterm getInst] getMaster]
-      if {[$master isBlock] || ![regexp {^(BUF|INV|ICG)} [$master getName]]} {
-        continue
-      }
-      foreach output [[$iterm getInst] getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend nets [$output getNet]
-        }
-      }
-    }
-  }
-  return [dict values $found]
-}
+# Run again before global routing, the rule is replaced on every clock net.
+source $::env(TOP_FLOW_DIR)/clock_nets.tcl
 
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]

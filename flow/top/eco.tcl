@@ -164,7 +164,9 @@ if {$::env(TOP_ECO_MAX_WIRE_LENGTH) == 0} {
     append_env_var args CAP_MARGIN -cap_margin 1
     append_env_var args SLEW_MARGIN -slew_margin 1
     append_env_var args MATCH_CELL_FOOTPRINT -match_cell_footprint 0
+    set held [crossing_nets::hold]
     log_cmd repair_design {*}$args
+    crossing_nets::release $held
   }
 } else {
   set ::env(TOP_MAX_WIRE_LENGTH) $::env(TOP_ECO_MAX_WIRE_LENGTH)

@@ -55,7 +55,7 @@ top-floorplan: top-synth
 
 top-place: top-floorplan
 	$(call top_restart,$(TOP_RESULTS)/3_3_place_gp.odb,flow/top/global_place.tcl flow/top/scan_stitch.tcl flow/top/ports.tcl $(LANE_RESULTS)/scan_chains.txt)
-	$(call top_restart,$(TOP_RESULTS)/3_4_place_resized.odb,flow/top/repair_design.tcl)
+	$(call top_restart,$(TOP_RESULTS)/3_4_place_resized.odb,flow/top/repair_design.tcl flow/top/crossing_nets.tcl flow/top/clock_nets.tcl)
 	$(call top_restart,$(TOP_RESULTS)/3_5_place_dp.odb,flow/top/groups.tcl)
 	$(TOP_FLOW) place
 	$(MAKE) --no-print-directory top-report
@@ -68,14 +68,15 @@ top-report:
 top-cts: top-place
 	$(call top_restart,$(TOP_RESULTS)/4_1_cts.odb,flow/top/cts_setup.tcl flow/top/cts_repair.tcl flow/top/clock_balance.tcl flow/top/clock_common.tcl \
 	  flow/top/clock_trunk.tcl flow/top/tap_balance.tcl flow/top/config.mk \
-	  flow/top/port_balance.tcl flow/top/clock_ndr.tcl flow/top/fences.tcl \
+	  flow/top/port_balance.tcl flow/top/clock_ndr.tcl flow/top/clock_nets.tcl flow/top/fences.tcl \
 	  flow/top/groups.tcl $(wildcard constraints/cwe_top.*.sdc) $(LANE_SLOW_LIB) $(LANE_FAST_LIB))
 	$(TOP_FLOW) cts
 
 # Detailed routing starts only on a global route without overflow
 top-grt: top-cts
 	$(call top_restart,$(TOP_RESULTS)/5_1_grt.odb,flow/top/fences.tcl flow/top/route_setup.tcl flow/top/clock_common.tcl flow/top/tap_balance.tcl \
-	  flow/top/port_balance.tcl flow/top/clock_ndr.tcl flow/top/net_names.tcl flow/top/repair_design.tcl)
+	  flow/top/port_balance.tcl flow/top/clock_ndr.tcl flow/top/clock_nets.tcl flow/top/net_names.tcl flow/top/repair_design.tcl \
+	  flow/top/crossing_nets.tcl)
 	$(TOP_FLOW) grt
 	@overflow=$$(grep "^Total" $(TOP_LOGS)/5_1_grt.log | tail -1 | awk '{ print $$NF }'); \
 	if [ "$$overflow" != 0 ]; then echo "top-grt: global route overflows ($$overflow)"; exit 1; fi
