@@ -242,16 +242,16 @@ proc crossing_nets::release {held} {
   }
 }
 
-# Before global routing: marks the crossings that repair_timing has made since the placement's
-# repair, gives a crossing driven by a buffer smaller than the drive cell that cell (and legalizes
-# after), and gives each crossing net the clock nets' layer range. On a routed database (the ECO)
-# it only counts and names: a cell changed there before the ECO takes its snapshot would be
-# neither legalized nor routed again. A crossing driven by another cell than a buffer is named in
-# a warning.
-proc crossing_nets::upper_layers {} {
+# Marks the crossings that repair_timing has made since the placement's repair, gives a crossing
+# driven by a buffer smaller than the drive cell that cell, and gives each crossing net the clock
+# nets' layer range. With resize 0 it only counts and names the small drivers, and with legalize 1
+# it legalizes after resizing. Before global routing the flow calls it with both (route_setup.tcl).
+# The ECO calls it without either before its snapshot, since a cell changed then would be neither
+# legalized nor routed again, and with resize alone after its repair, whose legalization and
+# route follow. A crossing driven by another cell than a buffer is named in a warning.
+proc crossing_nets::upper_layers {resize legalize} {
   variable mark
   variable drive_cell
-  set routed [grt::have_routes]
   set moved 0
   set marked 0
   set resized 0
@@ -266,7 +266,7 @@ proc crossing_nets::upper_layers {} {
     set inst [$driver getInst]
     set master [[$inst getMaster] getName]
     if {[regexp {^BUFx([0-9]+)f?_ASAP7_75t_(\w+)$} $master match size vt]} {
-      if {$size < 12 && $routed} {
+      if {$size < 12 && !$resize} {
         lappend weak [$inst getName]
       } elseif {$size < 12} {
         replace_cell [$inst getName] [regsub {_[A-Z]+$} $drive_cell _$vt]
@@ -278,14 +278,14 @@ proc crossing_nets::upper_layers {} {
     $net setSigType CLOCK
     incr moved
   }
-  if {$resized} {
+  if {$resized && $legalize} {
     detailed_placement
   }
   utl::report "crossing_nets: $moved crossing nets on M4 to M7, $marked of them marked now,\
     $resized drivers made [regsub {_ASAP7.*} $drive_cell {}], [llength $unbuffered] driven by another cell than a buffer"
   if {[llength $weak]} {
     utl::warn FLW 21 "crossing_nets: [llength $weak] crossings driven by a buffer smaller than\
-      [regsub {_ASAP7.*} $drive_cell {}] on the routed database: [join [lrange $weak 0 19] {, }]"
+      [regsub {_ASAP7.*} $drive_cell {}], left as they are: [join [lrange $weak 0 19] {, }]"
   }
   if {[llength $unbuffered]} {
     utl::warn FLW 20 "crossing_nets: crossings without a buffer as driver: [join [lrange $unbuffered 0 19] {, }]"

@@ -400,6 +400,11 @@ if {[catch {repair_timing_helper -hold -max_buffer_percent $::env(TOP_HOLD_BUFFE
 }
 report_figures repaired "extracted, with global route estimates on the changed nets"
 
+# A crossing of the upper row of lanes that the repair made, with a new buffer at the driver's end,
+# gets a BUFx12f there and the upper layers (crossing_nets.tcl); the legalization and the route
+# below take the resized cells as any other changed cell.
+crossing_nets::upper_layers 1 0
+
 # Legalization
 # Only new, resized and moved cells may move. Every other placed cell is locked meanwhile.
 set locked {}

@@ -4,8 +4,11 @@ source $::env(TOP_FLOW_DIR)/fences.tcl
 source $::env(TOP_FLOW_DIR)/clock_ndr.tcl
 source $::env(TOP_FLOW_DIR)/repair_design.tcl
 
-# Nets across the upper row of lanes on M4 to M7 (crossing_nets.tcl)
-crossing_nets::upper_layers
+# Nets across the upper row of lanes on M4 to M7 (crossing_nets.tcl). Before the flow's global
+# route their small drivers are resized and legalized; on the ECO's routed database they are only
+# named here, and the ECO resizes after its repair.
+set unrouted [expr {![grt::have_routes]}]
+crossing_nets::upper_layers $unrouted $unrouted
 
 # Over the lanes only M7 is free. The router counted M2 to M6 there as capacity and put the
 # vertical runs between the north strip and the spine on M3 and M5 over the lanes, with zero real
