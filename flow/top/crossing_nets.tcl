@@ -11,23 +11,26 @@
 # after the second pass" and "Third ECO pass").
 #
 # Each crossing is therefore made a net of its own before the placement's repair, which runs
-# straight across the row. A BUFx12f at the edge of the lanes on the driver's side, straight above
-# or below the driver, drives it, and a buffer straight across at the other edge takes it and
-# drives the far loads, unless they are few and near that place, in which case the crossing net
-# reaches them itself. Any way along the spine or the strip is then on the nets before and after
-# the crossing, which the resizer buffers: with the far buffer under the far loads instead, the
-# crossing net from scan_in[7] at the west edge ran 400 um along the strip to its load, unbuffered,
-# and read 1.9 ns of slew at placement. The
-# crossing nets are marked in the database. Every repair_design of the flow and the ECO leaves
-# them alone (set_dont_touch for its run only), so that it sees only the parts in the spine and in
-# the strip, where rows stand. They stay free for repair_timing: with the nets untouchable, its
-# pin swaps stopped the tree step with ODB-0372 on a crossing net's load, and with the buffers
-# untouchable, repair_design stopped with RSZ-3006 on the driver's net. Before global routing,
-# each crossing net gets the clock nets' layer range, M4 to M7, by its signal type in the
-# database, which is the only per-net layer range that this global router keeps, so that its
-# vertical run lies on M7 over a lane or on M5 or M7 in a channel; timing reads the constraints,
-# which do not name these nets as clocks. A crossing that repair_timing has made since, with a
-# new buffer at the driver's end, is marked then and its buffer made a BUFx12f.
+# straight up one of the three channels between the lane columns. A BUFx12f in the first rows at
+# the channel's mouth on the driver's side drives it, and a buffer at the other mouth takes it and
+# drives the far loads, unless they are few and near that mouth, in which case the crossing net
+# reaches them itself. The channel is the one that gives the driver and the far loads the least
+# way along the spine and the strip. That way is then on the nets before and after the crossing,
+# where rows stand and the resizer buffers. The crossing nets are marked in the database, and
+# every repair_design of the flow and the ECO leaves them alone (set_dont_touch for its run only).
+# They stay free for repair_timing: with the nets untouchable, its pin swaps stopped the tree step
+# with ODB-0372 on a crossing net's load, and with the buffers untouchable, repair_design stopped
+# with RSZ-3006 on the driver's net. Before global routing the channels lose M2 to M4
+# (route_setup.tcl), so that the vertical run lies on M5 or M7, and each crossing net is typed
+# CLOCK, which gives it the clock nets' layer range, M4 to M7, where the global router reads it.
+# A crossing that repair_timing has made since, with a new buffer at the driver's end, is marked
+# then and its buffer made a BUFx12f.
+#
+# Two earlier forms failed at the first build. With the two buffers straight above and below the
+# driver, the global router still took 198 of the 635 crossing nets through a channel, on M3 with
+# M2 along the spine and the strip (754 ps of slew at SS on its estimate at one load), despite
+# the CLOCK type. With the far buffer under the far loads, the crossing net from scan_in[7] at the
+# west edge ran 400 um along the strip to its load, unbuffered (1.9 ns of slew at placement).
 #
 # Clock tree nets (clock_nets.tcl) and nets on a port are left alone: the tree has its own trunk
 # and rule, and the ports' nets their own buffers (ports.tcl).
@@ -46,25 +49,40 @@ namespace eval crossing_nets {
   variable edge_gap 2.5
 }
 
-# The upper row of lanes: its bottom (the spine's top), its top (the north strip's bottom) and
-# its middle, in DBU
+# The upper row of lanes: its bottom (the spine's top), its top (the north strip's bottom), its
+# middle, and the channels between its columns as {left right} pairs, in DBU
 proc crossing_nets::geometry {} {
   set block [ord::get_db_block]
   set bottom ""
-  set top ""
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
-      set box [$inst getBBox]
-      if {$bottom eq "" || [$box yMin] > $bottom} {
-        set bottom [$box yMin]
-        set top [$box yMax]
+      set y [[$inst getBBox] yMin]
+      if {$bottom eq "" || $y > $bottom} {
+        set bottom $y
       }
     }
   }
   if {$bottom eq ""} {
     error "crossing_nets: the design holds no lanes"
   }
-  return [dict create spine_top $bottom strip_bottom $top middle [expr {($bottom + $top) / 2}]]
+  set upper {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [[$inst getBBox] yMin] == $bottom} {
+      set box [$inst getBBox]
+      lappend upper [list [$box xMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set upper [lsort -integer -index 0 $upper]
+  set top [lindex $upper 0 2]
+  set channels {}
+  for {set index 0} {$index < [llength $upper] - 1} {incr index} {
+    lappend channels [list [lindex $upper $index 1] [lindex $upper [expr {$index + 1}] 0]]
+  }
+  if {[llength $channels] != 3} {
+    error "crossing_nets: [llength $upper] lanes in the upper row, 3 channels expected"
+  }
+  return [dict create spine_top $bottom strip_bottom $top middle [expr {($bottom + $top) / 2}] \
+    channels $channels]
 }
 
 proc crossing_nets::pin_xy {iterm} {
@@ -167,9 +185,7 @@ proc crossing_nets::separate {} {
   set spine_y [expr {[dict get $geometry spine_top] - $gap}]
   set strip_y [expr {[dict get $geometry strip_bottom] + $gap}]
   set reach [ord::microns_to_dbu $direct_reach]
-  # Buffers that would stand within 2 um of each other at one edge go a row pair further from
-  # the lanes each, so that the legalization moves them little
-  set bin [ord::microns_to_dbu 2.0]
+  set column_pitch [ord::microns_to_dbu 1.0]
   set row_pair [ord::microns_to_dbu 0.54]
   set used {}
   set made 0
@@ -182,24 +198,37 @@ proc crossing_nets::separate {} {
       continue
     }
     lassign [pin_xy $driver] driver_x driver_y
+    set far_x 0
+    foreach iterm $far {
+      incr far_x [lindex [pin_xy $iterm] 0]
+    }
+    set far_x [expr {$far_x / [llength $far]}]
+    set channel_x ""
+    foreach channel [dict get $geometry channels] {
+      set middle_x [expr {([lindex $channel 0] + [lindex $channel 1]) / 2}]
+      set way [expr {abs($driver_x - $middle_x) + abs($far_x - $middle_x)}]
+      if {$channel_x eq "" || $way < $best_way} {
+        set channel_x $middle_x
+        set best_way $way
+      }
+    }
     set driver_north [expr {$driver_y > [dict get $geometry middle]}]
-    set away [expr {$driver_north ? 1 : -1}]
     set near_y [expr {$driver_north ? $strip_y : $spine_y}]
     set far_y [expr {$driver_north ? $spine_y : $strip_y}]
-    set places {}
-    foreach {y direction} [list $near_y $away $far_y [expr {-$away}]] {
-      set key "[expr {$driver_x / $bin}] $y"
-      set slot [expr {[dict exists $used $key] ? [dict get $used $key] : 0}]
-      dict set used $key [expr {$slot + 1}]
-      lappend places [list [ord::dbu_to_microns $driver_x] [ord::dbu_to_microns [expr {$y + $direction * $slot * $row_pair}]]]
-    }
-    lassign $places near_xy far_xy
+    # The buffers at one mouth stand in 21 columns 1 um apart, row pair by row pair away from the
+    # lanes, the same slot at both mouths
+    set slot [expr {[dict exists $used $channel_x] ? [dict get $used $channel_x] : 0}]
+    dict set used $channel_x [expr {$slot + 1}]
+    set x [expr {$channel_x + ($slot % 21 - 10) * $column_pitch}]
+    set depth [expr {($slot / 21) * $row_pair}]
+    set near_xy [list [ord::dbu_to_microns $x] [ord::dbu_to_microns [expr {$near_y + ($driver_north ? $depth : -$depth)}]]]
+    set far_xy [list [ord::dbu_to_microns $x] [ord::dbu_to_microns [expr {$far_y + ($driver_north ? -$depth : $depth)}]]]
 
     set far_pins [lmap iterm $far {sta_pin $iterm}]
     set far_together 1
     foreach iterm $far {
       lassign [pin_xy $iterm] x y
-      if {abs($x - $driver_x) + abs($y - $far_y) > $reach} {
+      if {abs($x - $channel_x) + abs($y - $far_y) > $reach} {
         set far_together 0
       }
     }
@@ -218,7 +247,7 @@ proc crossing_nets::separate {} {
     incr made
   }
   utl::report "crossing_nets: $made nets across the upper row of lanes made nets of their own\
-    ([expr {$made - $direct}] with a buffer at each end, $direct reaching their far loads\
+    up the channels ([expr {$made - $direct}] with a buffer at each mouth, $direct reaching their far loads\
     directly), $kept kept from before"
   return $made
 }

@@ -343,7 +343,9 @@ dict for {net_name pin_name} $long_nets {
   }
   set from [expr {$driver eq "NULL" ? "none" : [[$driver getMaster] getName]}]
   if {![regexp {^(BUFx[0-9]+f?)_ASAP7_75t_(\w+)$} $from match size vt]} {
-    error "eco: $net_name, which drives the slew miss at $pin_name, has no buffer as its driver ($from)"
+    utl::warn FLW 9 "eco: $net_name, which drives the slew miss at $pin_name, has no buffer as its\
+      driver ($from), and is left to the repair"
+    continue
   }
   if {$size eq "BUFx24"} {
     utl::warn FLW 8 "eco: $net_name is driven by the largest buffer already, and keeps its route"

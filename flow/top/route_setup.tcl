@@ -4,6 +4,14 @@ source $::env(TOP_FLOW_DIR)/fences.tcl
 source $::env(TOP_FLOW_DIR)/clock_ndr.tcl
 source $::env(TOP_FLOW_DIR)/repair_design.tcl
 
+# The clock nets' layer range, which the platform sets at the floorplan and the database keeps
+# (M4 to M7), set again in this session. It is meant for every net typed CLOCK that reaches no
+# register's clock pin: the tree's trunk and branches, and the crossing nets. On the first build
+# with crossing nets the global route took 198 of them down a channel on M3 all the same, with
+# or without this line, so the channels lose M2 to M4 below.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
 # Nets across the upper row of lanes on M4 to M7 (crossing_nets.tcl). Before the flow's global
 # route their small drivers are resized and legalized; on the ECO's routed database they are only
 # named here, and the ECO resizes after its repair.
@@ -21,6 +29,22 @@ foreach inst [[ord::get_db_block] getInsts] {
   set box [$inst getBBox]
   set area [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {ord::dbu_to_microns $value}]
   foreach layer {M2 M3 M4 M5 M6} {
+    set_global_routing_region_adjustment $area -layer $layer -adjustment 1.0
+  }
+}
+# The channels between the upper row's lane columns carry only the crossing nets between the spine
+# and the north strip (crossing_nets.tcl) and the clock trunk, vertically: without M2 to M4 there,
+# their runs lie on M5 (19 ohm/um in the kit's wire model) or M7 rather than M3 (36.3). The
+# region stops 10 um short of each end: over the whole length of the channel, the trunk net
+# clock_tap_north_west_clock stopped the global route with GRT-0183 (heap underflow in the 3D
+# maze route), since the routing cells at the mouths, where the buffers' pins lie, lost those
+# layers too.
+set geometry [crossing_nets::geometry]
+set inset [ord::microns_to_dbu 10.0]
+foreach channel [dict get $geometry channels] {
+  set area [lmap value [list [lindex $channel 0] [expr {[dict get $geometry spine_top] + $inset}] \
+    [lindex $channel 1] [expr {[dict get $geometry strip_bottom] - $inset}]] {ord::dbu_to_microns $value}]
+  foreach layer {M2 M3 M4} {
     set_global_routing_region_adjustment $area -layer $layer -adjustment 1.0
   }
 }

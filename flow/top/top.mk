@@ -93,7 +93,7 @@ top-extract: top-route
 top-final: top-extract $(LANE_RESULTS)/6_final.gds
 	$(TOP_FLOW) finish
 
-# Scripted repair on the routed database, in two passes, each written as a new final database and
+# Scripted repair on the routed database, in passes, each written as a new final database and
 # GDS. A pass writes its variant's 6_1_fill.odb and .sdc itself. The variant has no 5_route.sdc
 # for the stock copies, so its final SDC is copied from the pass's.
 # $(1) variant, $(2) results that it starts from, $(3) whether it routes every signal net again
@@ -101,16 +101,20 @@ top-final: top-extract $(LANE_RESULTS)/6_final.gds
 # the configuration's TOP_ECO_SETUP_MARGIN, $(5) how early (ps) a port register's clock may
 # arrive against the mean before the pass gives it delay buffers, $(6) whether the nets that drive
 # extracted slew misses go to the upper layers with a larger driver (1) or not (0).
-# The first pass (eco) starts from the routed and extracted build and routes everything again,
-# since the incremental route of the bounded-wire build stopped with DRT-1231 in five runs. That
-# moves every net, so the extraction after it differs from the estimates that the pass repaired
-# on: on the bounded-wire build it read setup -38.8 ps at SS where the pass had +40.1 ps. The second
-# pass (eco2) repairs what is left on that extraction and routes only the nets that it changed, so
-# its estimates stand for a few hundred nets and every other net keeps its extracted wire. The
-# first pass balances a port register 25 ps early, with room for the reroute to move it; the
-# second reads the routed tree and only brings back a register that nears the 58.8 ps limit (on
-# the bounded-wire build the first pass left the worst at 26.9 ps, and 25 ps would have given 51
-# registers a buffer again).
+# The first pass (eco) starts from the routed and extracted build and routes only the nets that it
+# changed, so that its estimates stand for a few hundred nets and every other net keeps its
+# extracted wire, with 60 ps of setup margin for those estimates. Until the build with the
+# crossing nets it routed every net again from the guides, since the incremental route of the
+# bounded-wire build had stopped with DRT-1231 in five runs; that moved every net, and the
+# extraction after it read setup -38.8 ps at SS where the pass had repaired to +40.1 ps, so a
+# second pass (eco2) routed only its changes (+6.3 ps) and a third (eco3) moved the slew misses'
+# nets to the upper layers. The incremental passes of that chain routed clean, with the retry on
+# DRT-1231 in eco.tcl, whose second stop falls back to routing every net from the guides. The
+# second and third passes stay as targets that start from the pass before (top-eco-2 and
+# top-eco-3), for a build whose first pass leaves misses.
+# The first pass balances a port register 25 ps early; a later pass reads the routed tree and only
+# brings back a register that nears the 58.8 ps limit (on the bounded-wire build the first pass
+# left the worst at 26.9 ps, and 25 ps would have given 51 registers a buffer again).
 # The wire bound for repair_design in um (0 for none) is set here rather than in config.mk, whose
 # content the tree stage's restart rule reads; eco.tcl gives the reasons.
 TOP_ECO_MAX_WIRE_LENGTH ?= 0
@@ -127,25 +131,22 @@ endef
 TOP_ECO_RESULTS := $(TOP_WORK)/results/asap7/cwe_top/eco
 TOP_ECO2_RESULTS := $(TOP_WORK)/results/asap7/cwe_top/eco2
 TOP_ECO3_RESULTS := $(TOP_WORK)/results/asap7/cwe_top/eco3
-# The third pass's database is the signed one: sign-off, the project's checks and the hand-off
-# read it
-TOP_SIGNED_RESULTS := $(TOP_ECO3_RESULTS)
+# The first pass's database is the signed one: sign-off (signoff/cwe_top.toml), the project's
+# checks and the hand-off read it
+TOP_SIGNED_RESULTS := $(TOP_ECO_RESULTS)
 .PHONY: top-eco-1 top-eco-2 top-eco-3
 top-eco-1: top-final
-	$(call top_eco_pass,eco,$(TOP_RESULTS),1,,25,0)
+	$(call top_eco_pass,eco,$(TOP_RESULTS),0,$(TOP_ECO2_SETUP_MARGIN),25,1)
 # The second pass alone, from the first pass's database
 top-eco-2:
 	@test -f $(TOP_ECO_RESULTS)/6_final.spef || { echo "top-eco-2: no first ECO pass in $(TOP_ECO_RESULTS)"; exit 1; }
 	$(call top_eco_pass,eco2,$(TOP_ECO_RESULTS),0,$(TOP_ECO2_SETUP_MARGIN),45,0)
-# The third pass, from the second's database: the slew misses that the second left sit on long
-# nets through the channels between the lane columns, routed on M3 with no room for a repeater
-# (runs/cwe_top_closure.rst, Slew after the second pass), and those nets go to M4 to M7.
+# The third pass, from the second's database, with the slew misses' nets on M4 to M7
+# (runs/cwe_top_closure.rst, Slew after the second pass)
 top-eco-3:
 	@test -f $(TOP_ECO2_RESULTS)/6_final.spef || { echo "top-eco-3: no second ECO pass in $(TOP_ECO2_RESULTS)"; exit 1; }
 	$(call top_eco_pass,eco3,$(TOP_ECO2_RESULTS),0,$(TOP_ECO2_SETUP_MARGIN),45,1)
 top-eco: top-eco-1
-	$(MAKE) --no-print-directory top-eco-2
-	$(MAKE) --no-print-directory top-eco-3
 
 top-final-report:
 	$(TOP_REPORT_ENV) TOP_FINAL=$(TOP_RESULTS) openroad -no_init -no_splash -threads $(NUM_CORES) -exit \

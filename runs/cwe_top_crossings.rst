@@ -1,0 +1,101 @@
+cwe_top, rebuild from a clean checkout with the crossing nets
+=============================================================
+
+Every slew miss of the top's last two sign-off runs (29 pins at SS on the eco2 database, 9 on
+eco3; ``cwe_top_closure.rst``, "Slew after the second pass" and "Third ECO pass") sat at the far
+end of a net between the spine and the north strip, about 125 um across the upper row of lanes
+through a channel without cell rows, routed on M3 behind a ``BUFx2`` that the resizer had put at
+one end. This record covers the change that makes each such crossing a net of its own before the
+placement's repair (``flow/top/crossing_nets.tcl``), the forms that failed on the way, and the
+rebuild of both levels from a clean checkout with it. The build folder was empty at the start:
+every stage ran from synthesis.
+
+Lane, rebuilt
+-------------
+
+``make lane-final lane-views NUM_CORES=8`` at ``422ee41`` (43 minutes), then ``make signoff-lane
+NUM_CORES=3`` (``signoff run signoff/cwe_lane.toml -j 3``, 998 s, not recorded)::
+
+  SIGNOFF PASS cwe_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  figures: ... cell_area_um2=5003.8 ... power_mw=61.337 period_ns=1.176 setup_slack_ns=0.08757
+           hold_slack_ns=0.005067 timed_endpoints=22168
+
+The lane repeats its signed build exactly at eight threads: the same setup (+87.6 ps at SS),
+hold (+5.1 ps at FF), area and power as the build of ``4931010``.
+
+Top: the crossing nets
+----------------------
+
+Each signal net with pins on both sides of the middle of the upper row of lanes, other than the
+clock tree's nets and nets on a port, is a crossing: 635 on this build's global placement (414
+with one far load, 213 with two to four, 8 with more; 340 driven straight from a register). Before the
+placement's repair each becomes a net of its own, from a ``BUFx12f`` at one mouth of a channel
+to the other mouth, where a second buffer takes it unless its far loads are few and within
+20 um. The crossing nets are marked in the database, left out of every ``repair_design`` of the
+flow and the ECO, and typed CLOCK before global routing, which gives them the clock nets' layer
+range (M4 to M7); the channels lose M2 to M4 for the global route, except for 10 um at each end.
+
+Four forms failed before this one, each on the first stage that read it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - form
+     - stage and tool line
+     - cause, and what changed
+   * - crossing net and both buffers ``set_dont_touch`` for the whole flow
+     - placement resize: ``[ERROR RSZ-3006] Failed to insert buffer before loads for net
+       _16162_`` after ``[WARNING ODB-1211] ... Load pin 'crossing_drive11154/A' is dont_touch``
+     - the near buffer is a load of the driver's net, which ``repair_design`` buffers; the
+       buffers are no longer untouchable
+   * - crossing net ``set_dont_touch`` for the whole flow
+     - tree step, setup repair: ``[ERROR ODB-0372] Attempt to disconnect iterm _29939_/A of
+       dont_touch net crossing_net10734``
+     - the pin swap move of ``repair_timing`` does not ask; the nets are untouchable only during
+       each ``repair_design`` run
+   * - buffers straight above and below the driver, far buffer under the far loads
+     - placement report: setup -322.1 ps at SS, ``scan_in[7]`` through ``crossing_drive11172``
+       (96.6 fF, 1,940 ps of slew) to ``u_egress.u_port.read_pointer[5][1]`` SI
+     - the crossing net ran 400 um along the north strip from the west edge; the far buffer
+       moved straight across from the near one
+   * - buffers straight above and below the driver
+     - global route: 198 of the 635 crossing nets down a channel on M3 with M2 along the spine
+       and strip (``crossing_net10963``: BUFx12f at (228.1, 283.9) um to ``_26924_/C`` at
+       (224.7, 158.1) um by way of the channel at x = 153.3 um), up to 754.9 ps of slew at SS on
+       the global route estimate, with the CLOCK type and with ``set_routing_layers -clock``
+       in the session alike
+     - the buffers now stand at the channel mouths, and the channels lose M2 to M4
+   * - channels without M2 to M4 over their whole length
+     - global route: ``[ERROR GRT-0183] Net clock_tap_north_west_clock: heap underflow during
+       3D maze routing``
+     - the routing cells at the mouths, where the trunk's and the crossings' buffers stand, lost
+       those layers too; the region stops 10 um short of each end
+
+Placement, by form (``make top-place``, ``build/top_back/place_figures.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - build
+     - top cells
+     - area (um2)
+     - setup WNS, TNS at SS (ps)
+   * - bounded-wire build (``5be63fe``, ``cwe_top_closure.rst``)
+     - 25,180
+     - 4,650
+     - -203.0, -577.6
+   * - crossings straight across, far buffer under the far loads
+     - 24,264
+     - 4,622
+     - -322.1, -1,261.9
+   * - crossings straight across
+     - 24,318
+     - 4,631
+     - -32.7, -269.4
+   * - crossings up the channels (this build)
+     - 24,909
+     - 4,700
+     - -54.3, -631.5
+
+The worst endpoints of this build at placement are the egress format stage's ``stage1_final``
+and ``stage1_data`` registers (-54.3 ps), the family that the ECO closed on the earlier builds.
