@@ -10,7 +10,12 @@ and M9 carry only the power grid, which is fed from bumps on M9.
 
 The block is not signed off yet: its last whole sign-off run, on the database of the ECO's third
 pass (``eco3``), passes every check but slew, with 9 pins over the limit at SS (Known limits,
-below). Every figure below names the run that made it.
+below). Every figure below names the run that made it, and those of the top come from the eco3
+database of the flow before commit ``235881f``. Since then the nets between the spine and the north
+strip cross the upper row of lanes as nets of their own up the channels
+(``flow/top/crossing_nets.tcl``), and the ECO's single first pass (``eco``) gives the database
+that sign-off and the hand-off read; the top rebuilt with that flow has no whole sign-off run
+and no hand-off views yet.
 
 Pins
 ----
@@ -271,7 +276,8 @@ Hand-off views
 IR reports into ``build/reports``. ``handoff-lane``, ``handoff-top``, ``reports-lane`` and
 ``reports-top`` run one level alone. No target builds a database, and each stops at the first
 input that is missing, so the top's half waits for ``make top-eco``. At the top the databases are
-those of the ECO's third pass (the ``eco3`` variant), which sign-off also reads.
+those of the ECO's pass (the ``eco`` variant), which sign-off also reads; the views and reports
+described below were built from the ``eco3`` database of the earlier flow.
 
 .. list-table::
    :header-rows: 1

@@ -99,3 +99,45 @@ Placement, by form (``make top-place``, ``build/top_back/place_figures.txt``):
 
 The worst endpoints of this build at placement are the egress format stage's ``stage1_final``
 and ``stage1_data`` registers (-54.3 ps), the family that the ECO closed on the earlier builds.
+
+Tree, global route and detailed route
+-------------------------------------
+
+``make top-grt NUM_CORES=12`` and ``make top-final NUM_CORES=12`` at ``ea34b4a`` (the flow of that
+commit from synthesis; the placement of the channel form)::
+
+  port_balance: after the tree, slow corner, mean 591.6 ps, port registers at most 24.2 ps off, 0 over 58.8 ps
+  port_balance: after the tree, fast corner, mean 376.1 ps, port registers at most 21.9 ps off, 0 over 58.8 ps
+  [INFO RSZ-0032] Inserted 1123 hold buffers.                       (after the tree)
+  crossing_nets: 635 crossing nets on M4 to M7, 0 of them marked now, 0 drivers made BUFx12f, ...
+  Total          7314853       1119799           15.31%             0 /  0 /  0
+  [INFO RSZ-0034] Found 105 slew violations.                        (crossing nets held)
+  port_balance: at global route, slow corner, mean 641.3 ps, port registers at most 21.7 ps off, 0 over 58.8 ps
+  final |  0 | 71 | 18 | 1 | 1 | +0.0% | 20.092 | ...               (setup repair at global route)
+  [INFO RSZ-0032] Inserted 169 hold buffers.                        (at global route)
+  [INFO DRT-0199]   Number of violations = 15484.                   (first pass)
+  [INFO DRT-0199]   Number of violations = 0.                       (after its guide passes)
+  [INFO DRT-0267] cpu time = 09:40:35, elapsed time = 00:56:02, memory = 12900.02 (MB), peak = 16570.80 (MB)
+
+A session on the global-route database (SS, the flow's constraints, ``estimate_parasitics
+-global_routing``) read no slew or capacitance miss and worst setup +15.1 ps; 312 crossing nets
+have guides up to M5, 251 up to M7 and 72 up to M6. The routed wire is 638,759 um (M2 167,482,
+M3 99,495, M4 168,812, M5 94,086, M6 83,977, M7 24,905).
+
+The final report of the routed build (``6_report.log``, extracted at each corner), against the
+bounded-wire build's::
+
+  final slow setup_wns_ps -44.8        (-45.0)
+  final slow setup_tns_ps -1030.7      (-1,318.1)
+  final slow hold_wns_ps -55.9         (-61.4)
+  final fast hold_wns_ps -26.6         (-31.4)
+
+The ECO's first reading of that extraction::
+
+  eco before: 57 setup and 15 hold endpoints failing, 2 slew and 0 capacitance violations, parasitics extracted
+  _21724_/C                             320.00  327.25   -7.25 (VIOLATED)
+  _21723_/Y                             320.00  323.36   -3.36 (VIOLATED)
+
+Two slew misses, both on the net that the gate ``_21723_`` drives, which is no crossing, against
+21 on the bounded-wire build's routed database and 36, 29 and 9 after the ECO passes of that
+build. No crossing net misses.

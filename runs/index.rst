@@ -326,3 +326,25 @@ uncertainty, hold at the worst of SS and FF; a dash means the stage did not meas
      - -
      - -
      - ``cwe_lane_reports.rst``
+   * - lane rebuilt from a clean checkout
+     - lane
+     - ``422ee41``
+     - sign-off (SIGNOFF PASS, 29 checks, not recorded), same figures as ``4931010``
+     - +0.0876
+     - 0
+     - +0.0051
+     - 0
+     - 0 judged
+     - 5,003.8 (cells), 16,200 (die)
+     - ``cwe_top_crossings.rst``
+   * - top rebuilt from a clean checkout with the crossing nets
+     - top
+     - ``ea34b4a``
+     - routed and extracted; 2 slew pins before the ECO (21 on the bounded-wire build)
+     - -0.0448 routed before the ECO; +0.0201 at global route; -0.0543 at placement
+     - -1.031 routed before the ECO
+     - -0.0559 at SS, -0.0266 at FF before the ECO (1,123 tree and 169 global route hold cells)
+     - 0 (15.31%)
+     - 0 route markers (56 min at 12 threads)
+     - 4,700 (top cells placed); mean insertion 592 ps (tree), 641 ps (global route) at SS
+     - ``cwe_top_crossings.rst``

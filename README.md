@@ -12,28 +12,36 @@ as a top level (`cwe_top`) that places a hardened lane partition (`cwe_lane`, 8 
 ![Placed top level: eight lanes in two rows of four, the spine between them with the top's cells, the north strip with the port registers, and the pins](runs/cwe_top_place.png)
 
 **Status: the lane is signed off; the top is not. Release 1.0 has not been made.** The top's
-last whole `signoff` run (on the database of the ECO's third pass) is SIGNOFF OPEN: every check
-passes but slew, with 9 pins over the limit at SS and none at TT or FF.
+last whole `signoff` run (on the eco3 database of the flow before commit `235881f`) is SIGNOFF
+OPEN: every check passes but slew, with 9 pins over the limit at SS and none at TT or FF. The
+flow has changed since (the crossing nets, below), and both levels were rebuilt from a clean
+checkout with it; the rebuilt top has no whole `signoff` run yet.
 
-- The lane on the frozen outline (139.212 x 116.370 um) has SIGNOFF PASS (28 checks; setup
-  +87.6 ps at SS, hold +5.1 ps at FF), built at commit `4931010` (`runs/cwe_lane_route.rst`), and
-  `signoff run signoff/cwe_lane.toml --release` on that build passes too (29 checks, run at
-  commit `2ddf197`). The top uses its views; its hand-off views and reports are built from that
-  database (`runs/cwe_lane_reports.rst`).
+- The lane on the frozen outline (139.212 x 116.370 um) has SIGNOFF PASS (setup +87.6 ps at SS,
+  hold +5.1 ps at FF), built at commit `4931010` (`runs/cwe_lane_route.rst`), and `signoff run
+  signoff/cwe_lane.toml --release` on that build passes too (29 checks, run at commit `2ddf197`).
+  Rebuilt from a clean checkout at `422ee41` (`make lane-final lane-views NUM_CORES=8`), it repeats
+  that build exactly and `signoff run signoff/cwe_lane.toml` passes again (29 checks;
+  `runs/cwe_top_crossings.rst`). The top uses its views; its hand-off views and reports are built
+  from that database (`runs/cwe_lane_reports.rst`).
 - The top's last whole `signoff` run (`signoff run signoff/cwe_top.toml -j 14 --record`, on the
   `eco3` database of `make top-eco-3` at commit `3b9c16e`, configuration of `9a3dfa1`; record
   "Whole sign-off run on the eco3 database" in `runs/cwe_top_closure.rst`): SIGNOFF OPEN, 28
   checks pass, among them drc, lvs, routing, ir (1.82% VDD, 1.70% VSS), rtl, equiv, gatesim,
   clocks (port registers within 26.8 ps of the mean at SS against 58.8 ps) and every timing item
   of both modes at SS, TT and FF (setup +41.7 ps at SS, hold +9.3 ps at FF). Open: slew, 9 pins
-  over 320 ps at SS (up to 356.2 ps).
-- Flat timing across the hierarchy (`scripts/flat_timing.sh`, both netlists with their SPEF, SS
-  and FF, both modes) passes on that database: func setup +41.7 ps, func hold +2.9 ps at FF.
-- The slew misses sit at the far ends of nets of about 125 um that run between the spine and the
-  north strip through the channels between the lane columns, which have no cell rows for a
-  repeater. The third pass moved the 29 such nets of the second pass to M4 to M7 with larger
-  drivers, and its own `repair_design` put a `BUFx2` on 8 more channel crossings, whose new nets
-  it judged without a route. The next fix is to keep the resizer from buffering such a net at all.
+  over 320 ps at SS (up to 356.2 ps). Flat timing (`scripts/flat_timing.sh`) passed on that
+  database: func setup +41.7 ps, func hold +2.9 ps at FF.
+- Every slew miss of the eco2 and eco3 runs sat at the far end of a net of about 125 um between
+  the spine and the north strip, across the upper row of lanes, which has no cell row for a
+  repeater, routed on M3 behind a `BUFx2` that the resizer had put at one end. Since commit
+  `235881f` (form of `ea34b4a`) each such crossing is a net of its own before the placement's
+  repair, up a channel from a `BUFx12f` at one mouth to a buffer at the other, left out of every
+  `repair_design`, on M4 to M7, and the channels lose M2 to M4 for the global route
+  (`flow/top/crossing_nets.tcl`). The top rebuilt with it from synthesis at `ea34b4a` routed to
+  zero violations and read 2 slew pins at SS on its extraction before the ECO, on one net that
+  is no crossing (21 on the earlier build; record `runs/cwe_top_crossings.rst`). The ECO's first
+  pass now routes only its changes, and its database (`eco`) is the one that sign-off reads.
 
 RTL freeze: the RTL is frozen at commit `3871b35`. From there on an RTL change needs a reason from
 a report, a review or a failing test, given in its commit. Since then the lane's assertions
@@ -80,14 +88,16 @@ testbenches with their runs (the top's `framing` run checks blocks whose framing
 GDS with SIGNOFF PASS and a passing release run, the top's clock tree, setup, hold, routing, DRC,
 LVS, IR drop, RTL comparison and flat timing on the eco3 database, the supply bump list generated
 from the bump pattern (`signoff/bumps.py`, `make check-bumps`), the hand-off views and reports of
-both levels by make (the top's from the eco3 database, `runs/cwe_top_reports.rst`), and the
+both levels by make (the top's from the eco3 database of the earlier flow,
+`runs/cwe_top_reports.rst`; not yet from the rebuild), and the
 project's own checks, each seen failing on a bad input (`make check-faults`).
 
 Open, each with its row in `signoff/pending`:
 
 - slew at the top: 9 pins at SS on the eco3 database, after three attempts with different causes
-  addressed (155, 36, 29 and 9 pins; `runs/cwe_top_closure.rst`);
-- the top's sign-off and release 1.0, which wait for that;
+  addressed (155, 36, 29 and 9 pins; `runs/cwe_top_closure.rst`); the fourth attempt, the
+  crossing nets, read 2 pins on its routed extraction before the ECO, and has no sign-off run yet;
+- the top's sign-off on the rebuilt database, and release 1.0, which wait for that;
 - `make signoff` from a clean checkout in one go has not run; its stages and checks ran one by one.
 
 Known weaknesses: `u_egress.g_lane[1].u_lane.hold_clk` gates 134 registers that placement
@@ -111,7 +121,7 @@ KLayout. `build/` holds every generated file.
 | `.ci/run` (calls `make ci`) | the test command: both levels' benches, coverage and mutants; the lane's flow through global placement with its floorplan check and early sign-off; the top's netlist with its early sign-off; four-state, latency, SLVT and bump list checks |
 | `make lane-final lane-views` | the lane to GDS, and its views for the top |
 | `make top-final` | the top to GDS, on the lane's views |
-| `make top-eco` | scripted repair on the routed top in three passes, each rerouted and written with its final report and GDS: `eco` (every net routed again), `eco2` (only the changed nets) and `eco3` (the slew misses' nets on M4 to M7); `top-eco-2` and `top-eco-3` run one pass from the one before. The last pass's database is the one that sign-off, the checks and the hand-off read |
+| `make top-eco` | scripted repair on the routed top (`eco`), rerouting only the nets that it changes, written with its final report and GDS; its database is the one that sign-off, the checks and the hand-off read. `top-eco-2` and `top-eco-3` run a further pass from the one before, for a build whose first pass leaves misses |
 | `make handoff`, `make reports` | the hand-off views of both levels (GDS, abstract, Liberty at SS, TT and FF, netlist, SPEF, SDC of each mode, the top's stand-alone SDCs and pin order file) in `build/handoff`, and timing and IR reports in `build/reports` |
 | `make checks`, `make check-faults` | the project's own checks on the final databases (floorplans, scan shift, four-state, latency, SLVT, flat timing, memory, bumps), and each on a bad input that must fail |
 | `make signoff` | every level from a clean checkout to GDS and the top's ECO, then `signoff run` on both levels and the project's checks |
