@@ -330,6 +330,12 @@ detailed_placement
 eco_port_skew
 eco_lane_clock
 eco_leaf_reach
+# New and moved cells join their fences now (groups.tcl), since the repairs below legalize their
+# changes inside the resizer, where the detailed_placement wrapper of fences.tcl does not reach: on
+# the first pass of the build with the crossing nets, the setup repair stopped with DPL-0036 on 65
+# cells outside every group, the 15 port delay buffers, 48 wire buffers of repair_design and the
+# leaf buffer that eco_leaf_reach had moved below the north strip's fence.
+source $::env(TOP_FLOW_DIR)/groups.tcl
 source $::env(TOP_FLOW_DIR)/clock_ndr.tcl
 set next_buffer {BUFx12f BUFx16f BUFx16f BUFx24}
 # A buffer from BUFx2 to BUFx10 becomes BUFx12f, BUFx12f becomes BUFx16f and BUFx16f BUFx24
@@ -384,6 +390,7 @@ while {1} {
   utl::warn FLW 6 "eco: RSZ-0074 on net $net_name, left out of the repair, which runs again"
 }
 utl::report "eco: [llength $untouched] nets left out of the repair for RSZ-0074: [join $untouched {, }]"
+source $::env(TOP_FLOW_DIR)/groups.tcl
 # Removing a buffer on the routed design merges two nets, of which the incremental global route
 # holds only one, and repair_timing then stops with GRT-0013. Buffers stay in the ECO.
 set ::env(SKIP_BUFFER_REMOVAL) 1
