@@ -39,9 +39,12 @@ foreach inst [[ord::get_db_block] getInsts] {
 # clock_tap_north_west_clock stopped the global route with GRT-0183 (heap underflow in the 3D
 # maze route), since the routing cells at the mouths, where the buffers' pins lie, lost those
 # layers too.
+# On a routed database (the ECO) the channels keep their layers: the detailed route has wires on
+# M2 to M4 in them, and with those layers taken out the incremental global route inside the
+# ECO's setup repair stopped with GRT-0232 (congestion too high).
 set geometry [crossing_nets::geometry]
 set inset [ord::microns_to_dbu 10.0]
-foreach channel [dict get $geometry channels] {
+foreach channel [expr {$unrouted ? [dict get $geometry channels] : {}}] {
   set area [lmap value [list [lindex $channel 0] [expr {[dict get $geometry spine_top] + $inset}] \
     [lindex $channel 1] [expr {[dict get $geometry strip_bottom] - $inset}]] {ord::dbu_to_microns $value}]
   foreach layer {M2 M3 M4} {
