@@ -141,3 +141,41 @@ The ECO's first reading of that extraction::
 Two slew misses, both on the net that the gate ``_21723_`` drives, which is no crossing, against
 21 on the bounded-wire build's routed database and 36, 29 and 9 after the ECO passes of that
 build. No crossing net misses.
+
+ECO, first pass
+---------------
+
+``make top-eco NUM_CORES=12``: one pass (``eco``), rerouting only the nets that it changes, with
+60 ps of setup margin, port registers brought back from 25 ps early, and the nets of extracted slew
+misses moved up (``flow/top/top.mk``). Its repair read::
+
+  eco: port registers at slow, mean 549.3 ps, worst 26.9 ps off, 15 more than 25 ps early, 15 buffers inserted
+  eco: 4 leaf buffers moved to their registers
+  [WARNING FLW-0009] eco: _09620_, which drives the slew miss at _21723_/Y, has no buffer as its
+                     driver (AO21x1_ASAP7_75t_R), and is left to the repair
+  [INFO RSZ-0034] Found 42 slew violations.        (estimates of the changed nets)
+  [INFO RSZ-0038] Inserted 77 buffers in 41 nets.
+
+Two starts stopped in the setup repair, each on a cause that the earlier ECO passes had not met:
+
+.. list-table::
+   :header-rows: 1
+
+   * - start
+     - tool line
+     - cause, and what changed
+   * - ``ea34b4a``
+     - ``[ERROR DPL-0036] Detailed placement failed.`` on 65 cells, then ``[WARNING EST-0165]
+       Exception during parasitic update: DPL-0036``
+     - the setup repair legalizes inside the resizer, where the ``detailed_placement`` wrapper of
+       ``fences.tcl`` that joins new cells to their fence does not reach; the 65 were the 15 port
+       delay buffers, 48 wire buffers of ``repair_design`` and a moved leaf buffer, all outside
+       every group. The earlier passes inserted no port delay buffer and 20 repair buffers. The ECO
+       now sources ``groups.tcl`` after its clock repairs and after ``repair_design``
+       (``60e3a70``).
+   * - ``60e3a70``
+     - ``[ERROR GRT-0232] Routing congestion too high.`` in the incremental global route of the
+       setup repair (WNS -44.8 to +3.3 ps after 20 iterations)
+     - the ECO's set-up took M2 to M4 out of the channels as before the flow's global route, where
+       the detailed route has wires on those layers; they are now taken out only before the
+       flow's global route (``20f29f1``)
