@@ -132,6 +132,11 @@ bounded-wire build's::
   final slow hold_wns_ps -55.9         (-61.4)
   final fast hold_wns_ps -26.6         (-31.4)
 
+``runs/cwe_top_place.png`` (``make top-image``) and ``runs/cwe_top_route.png`` (``make
+top-route-image``, the base variant's GDS) are of this build: the crossing buffers stand in blocks
+at the three channel mouths of the spine and the north strip, and the crossing nets run up the
+channels.
+
 The ECO's first reading of that extraction::
 
   eco before: 57 setup and 15 hold endpoints failing, 2 slew and 0 capacitance violations, parasitics extracted
