@@ -184,3 +184,12 @@ Two starts stopped in the setup repair, each on a cause that the earlier ECO pas
      - the ECO's set-up took M2 to M4 out of the channels as before the flow's global route, where
        the detailed route has wires on those layers; they are now taken out only before the
        flow's global route (``20f29f1``)
+   * - ``20f29f1``
+     - ``[ERROR GRT-0232] Routing congestion too high.`` again, in the incremental global route
+       of the setup repair, with the channels' layers left in place
+     - not found yet. The session ended its runs here: the ECO has no database, and the rebuild
+       no sign-off run. Differences from the earlier flow's incremental passes, which routed
+       clean, that remain to be read: the 635 CLOCK-typed crossing nets with the M4 to M7 range
+       and ``set_routing_layers`` in every session, and 92 more new cells before the repair
+       (the congestion report of that route was not written, since the error comes before it)
+

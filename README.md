@@ -41,7 +41,9 @@ checkout with it; the rebuilt top has no whole `signoff` run yet.
   (`flow/top/crossing_nets.tcl`). The top rebuilt with it from synthesis at `ea34b4a` routed to
   zero violations and read 2 slew pins at SS on its extraction before the ECO, on one net that
   is no crossing (21 on the earlier build; record `runs/cwe_top_crossings.rst`). The ECO's first
-  pass now routes only its changes, and its database (`eco`) is the one that sign-off reads.
+  pass now routes only its changes, and its database (`eco`) is the one that sign-off reads. On
+  the rebuild that pass has not finished: its third start stopped in the setup repair's
+  incremental global route with GRT-0232 (congestion too high), whose cause is not found yet.
 
 RTL freeze: the RTL is frozen at commit `3871b35`. From there on an RTL change needs a reason from
 a report, a review or a failing test, given in its commit. Since then the lane's assertions
