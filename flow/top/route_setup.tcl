@@ -39,9 +39,10 @@ foreach inst [[ord::get_db_block] getInsts] {
 # clock_tap_north_west_clock stopped the global route with GRT-0183 (heap underflow in the 3D
 # maze route), since the routing cells at the mouths, where the buffers' pins lie, lost those
 # layers too.
-# On a routed database (the ECO) the channels keep their layers: the detailed route has wires on
-# M2 to M4 in them, and with those layers taken out the incremental global route inside the
-# ECO's setup repair stopped with GRT-0232 (congestion too high).
+# On a routed database (the ECO) the channels keep their layers, since the detailed route may have
+# wires on M2 to M4 in them. With those layers taken out, the incremental global route inside the
+# ECO's setup repair on the rebuild stopped with GRT-0232 (congestion too high); with them kept it
+# stopped the same way, so that cause is still open (runs/cwe_top_crossings.rst).
 set geometry [crossing_nets::geometry]
 set inset [ord::microns_to_dbu 10.0]
 foreach channel [expr {$unrouted ? [dict get $geometry channels] : {}}] {
