@@ -123,8 +123,11 @@ are those of ``cwe_lane_tb`` and top runs those of ``cwe_top_tb``, selected by
        100 cycles, past the 4,700-cycle bound.
      - medium
      - The lane signals its drain on ``out_drain``, and the egress serves draining lanes
-       first. Drains never overlap, since scans end at least 260 cycles apart.
-     - top ``workload``
+       first, with one turn for the other lanes after every eleven drain beats, so that a
+       dense block's scan is not held for a whole drain. A drain loses at most one beat in
+       twelve, and drains meet for a few beats at most, since blocks start at least 320
+       cycles apart.
+     - top ``workload``, and the alternating workload in ``arbiter``
 
 Clocking change
 ---------------

@@ -133,9 +133,9 @@ counter.
 ``ingress_ready`` is low while the core domain is in reset and after it until a lane has
 cleared its tables, and whenever the next block cannot start. A block starts when a lane is
 idle (its input is ready and it has room for one more block descriptor at the top) and at
-least 294 cycles have passed since the previous block started (293 cycles after it, one
-for the dispatch decision). The spacing is the egress time of an incompressible block, so
-two lanes drain at once for a few beats at most. The ingress holds two
+least 321 cycles have passed since the previous block started (320 cycles after it, one
+for the dispatch decision). The spacing is the longest egress time of an incompressible
+block, so two lanes drain at once for a few beats at most. The ingress holds two
 beats in its skid buffer, so ``ingress_ready`` can fall with up to two beats already
 accepted, for example the first beat of a block that has to wait. Blocks are dispatched in
 arrival order to the lowest-numbered idle lane.
@@ -191,11 +191,11 @@ is raised. The assertion looks at no other beat, so a stray ``ingress_first`` in
 of a block is never reported. Synthesis removes the assertion and, since nothing else
 reads it, the ``ingress_first`` register, so the engine itself flags nothing.
 
-The testbench run ``framing`` drives a second mark on beat 1, a block one beat short, the
-shifted block after it and a whole block without its mark, and checks the returned blocks
-against the reference model and the counters over the ring. The two unmarked beats 0 trip
-the assertion on purpose, so the run ends at the first of them unless it is given
-``+verilator+error+limit+3``. It is not among the bench runs that sign-off makes.
+The testbench run ``framing`` drives a second mark on beat 1, a block one beat short and the
+shifted block after it, and checks the returned blocks against the reference model and the
+counters over the ring. With ``+framing_missing`` it also leaves out the marks of two beats
+0, which trip the assertion on purpose, so that form ends at the first of them unless it is
+given ``+verilator+error+limit+3``, and it is not among the bench runs that sign-off makes.
 
 Egress
 ------
@@ -239,18 +239,24 @@ carries 8 bytes, and its upper 8 bytes are zero. Every beat carries the block's 
      - compressed length ``L`` in bytes
 
 ``egress_tag``, ``egress_last`` and ``egress_status`` are zero whenever ``egress_valid``
-is low. Beats of different blocks are interleaved on the egress stream. The buffer manager
+is low, except at the first two ``core_clk`` edges after ``core_rst_n`` falls, where they
+can still hold earlier values. Beats of different blocks are interleaved on the egress stream. The buffer manager
 reassembles blocks by tag. Each block's beats are in order, and blocks complete, with their
 last beat, in the order in which their lanes finish. A block dispatched later can complete
 first. Two blocks in flight must therefore carry different tags, which is the buffer
-manager's rule.
+manager's rule. Up to ``2 * NUM_LANES + 6`` blocks (22 with eight lanes) can be started and
+not yet returned: two descriptors in each lane, five blocks whose last beats have passed the
+arbiter, and one whose first beat waits in the ingress skid buffer.
 
 Egress arbitration between lanes, when several have a beat ready in one cycle:
 
 - a lane that has finished its scan goes first, from its ``out_drain`` (or the arrival of
-  its last beat) until the last PI beat of its block has left,
-- otherwise, and among several such lanes, the lanes take turns (round robin, starting
-  after the lane that sent last).
+  its block's last beat) until the last PI beat of that block has left,
+- while lanes drain, the other lanes with a beat get one turn after every eleven beats
+  of draining lanes, so a drain loses at most one beat in twelve,
+- within each of the two classes the lanes take turns (round robin, starting after the
+  lane of that class that sent last),
+- a lane is not granted in the cycle after its block's last beat.
 
 ``egress_valid`` is low while the core domain is in reset.
 
@@ -303,11 +309,13 @@ unchanged: a byte on ``ring_in`` in cycle ``c`` is on ``ring_out`` in cycle ``c 
 byte with ``ring_in_valid`` low ends a frame. A partial frame for another node is therefore
 passed on as far as it got, and a partial frame for this node is dropped. A frame for this
 node is held until its answer is known and then sent on, as four consecutive bytes with the
-response bit set. A write answer echoes the written data, and an error answer carries data
-0x00. The node takes no new frame from its fourth byte until its answer has left, and the
+response bit set. A write answer echoes the written data, whatever its status, and a
+read's error answer carries data 0x00. A write takes effect before its answer is sent.
+Frames can follow each other without an idle cycle. The node takes no new frame from its fourth byte until its answer has left, and the
 bytes of a frame that starts then are dropped, so a ring master must leave 16 idle cycles
-after a frame for this node. After a ring reset the node waits for an idle cycle before it
-takes a frame.
+after a frame for this node. After a ring reset the node drops every byte until
+``ring_in_valid`` is low at a ``ring_clk`` edge, from the second edge after ``ring_rst_n``
+rises on, and takes the frames that start after that.
 
 .. list-table::
    :header-rows: 1
@@ -350,7 +358,9 @@ acknowledge handshake and takes about eight ring cycles. Each byte is fetched on
 so the two bytes of a counter can come from different moments.
 
 A read of a counter while the core domain is in reset, or when a core reset arrives during
-the fetch, answers 0x01 (not available) with data 0x00. A core reset of any length,
+the fetch, answers 0x01 (not available) with data 0x00. While ``core_clk`` is stopped and
+``core_rst_n`` is high, a counter read is held until the clock runs again and every frame
+meanwhile is dropped, so the ring master must not read a counter then. A core reset of any length,
 however short, is seen by the ring node. ``ID`` and ``CONTROL`` answer during a core reset.
 ``CONTROL`` is in the ring domain and keeps its value through a core reset.
 
@@ -512,10 +522,10 @@ Where requests meet
        cycle. A lane that holds two is not idle, so a third is never written. PI errors
        always go to the newest descriptor, which is the block being loaded.
    * - egress: several lanes with a beat
-     - A lane in its drain (see Egress) goes first. Among several such lanes, and among the
-       others, the turn passes round robin from the lane granted last, in one order for
-       both classes. After a core reset the turn starts at lane 0. While the output queue
-       has no room, no lane is granted and every lane keeps its beat.
+     - A lane in its drain (see Egress) goes first, and the others get one turn after every
+       eleven beats of draining lanes. Each class passes its turn round robin from the lane
+       of that class granted last, and after a core reset both turns start at lane 0. While
+       the output queue has no room, no lane is granted and every lane keeps its beat.
    * - egress: two blocks in flight with one tag
      - The engine keeps no state by tag, so both blocks are returned, each whole and in
        order, with the same ``egress_tag``. Telling them apart is left to the buffer

@@ -322,30 +322,31 @@ The worst block is one with no match, whose 4,096 literals can only leave after 
      - 260
    * - SCAN: 4,096 positions, 7 cycles of fill
      - 4,103
-   * - DRAIN: 4,114 bytes at 16 a cycle, with the egress's 8 PI insertions
-     - about 266
+   * - DRAIN: 4,114 bytes at 16 a cycle, with the egress's 8 PI insertions and one beat in
+       twelve for lanes still scanning
+     - about 290
    * - handover and idle
      - about 4
    * - total
-     - about 4,633, against the bound of 4,700
+     - about 4,657, against the bound of 4,700
 
 The SCAN time is the same for any data, as long as the front does not stall: with
 ``out_ready`` high, ``out_drain`` rises exactly 4,107 cycles after the edge that takes
 ``in_last`` (4,103 of scan and 4 of registers and phase changes). At the top, with
 ``egress_ready`` high, the first egress beat of a block without a match leaves 4,119 cycles
-after its last ingress beat. The testbenches hold both numbers exactly. Repetitive
+after its last ingress beat, or 4,120 when a scanning lane takes its turn in that cycle. The
+testbenches hold these numbers exactly. Repetitive
 data closes long matches, whose extension keeps the candidate reads quiet, and random data
 passes a candidate's tag one time in eight. The dictionary case, a new 8-byte match at
 every word, reads both windows in every cycle and is run by the testbench as the hardest.
 
 An incompressible block takes 293 egress beats (258 of data, its PI and the padding of
-its last sector). Blocks therefore start at least 294 cycles apart, so scans end at least
-that far apart and a drain meets the next one for a few beats at most (a drain lasts about
-305 cycles from ``out_drain`` to its last PI beat). Without the spacing, the first round of a
+its last sector), and about 320 cycles when lanes still scanning take their turns. Blocks
+therefore start at least 321 cycles apart, so scans end at least that far apart and a drain
+meets the next one for a few beats at most. Without the spacing, the first round of a
 stream of random blocks ends its scans 260 cycles apart, and the overlapping drains slow
 each other by up to 350 cycles. The spacing costs nothing in steady operation, since eight
-lanes need a block only every 550 cycles or so. The egress gives a draining lane first
-turn, so the compressed output of lanes still scanning does not lengthen a drain.
+lanes need a block only every 590 cycles or so.
 
 Top
 ---
@@ -367,7 +368,10 @@ giving 256 beats a block. The first beat of a block picks the lowest-numbered id
 and the beats go out on a 128-bit bus that is broadcast to every lane, with a valid for
 each lane. Each lane has a two-entry queue of block descriptors at the top (tag, reference
 tag and the two PI error flags). An entry is written when the block starts, its flags as
-the sector checks settle, and it is freed when the egress has sent the block's last beat.
+the sector checks settle, and it is freed when the egress's format stage takes the block's
+final beat, the cycle after the arbiter granted it. That beat can still wait in the output
+queue and the port register, so up to five blocks whose descriptors are freed are not yet
+returned.
 A lane is idle for dispatch when its ``in_ready`` is high and an entry is free, so a lane
 can take its next block while the egress still pads the previous one. After a core reset
 each lane counts as busy until its ``in_ready`` has been seen low once.
@@ -381,6 +385,24 @@ count, an 8-byte holding register (odd sectors start in the middle of an output 
 a running guard CRC. After a sector's 512th byte it inserts the PI, and after the last
 lane beat it pads the sector with zeros. One beat leaves a cycle, so one CRC datapath
 serves all lanes, with a CRC register for each.
+
+A lane can finish its next block while the egress still pads the one before, so the
+egress keeps what belongs to a block with the block. The compressed length travels with
+each lane beat in the capture and holding registers and is taken when the sector count
+consumes the block's last beat. The draining class passes to the next block at the
+previous block's final beat. The descriptor is popped the cycle after that beat is granted,
+so the arbiter skips that lane for one cycle, since its next beat would read the old tag.
+
+The arbiter serves draining lanes first, because the cycle budget of a block without a
+match has only about 60 cycles to spare. A lane still scanning a dense block, however,
+sends a beat every 17 cycles or so all through its scan, and it has only a few beats of
+buffering (the egress's capture and holding registers and the emitter's FIFO). Held for a
+whole drain, its FIFO passes four entries and its front stops, and with four drains in a
+round this cost a dense block about 590 cycles. So while lanes drain, the other lanes with
+a beat get one turn after every eleven beats of draining lanes, with a round robin turn
+of their own. A drain then loses at most one beat in twelve (about 24 cycles), and a dense
+block about 200 cycles. One turn in twelve balances the two: one in eight left a block
+without a match 25 cycles short of the bound, and one in sixteen let a dense block pass it.
 
 Ring node
 ^^^^^^^^^
@@ -506,7 +528,7 @@ it runs on M4 to M7, so that its vertical part lies on M7 over a lane or on M5 o
 rather than on M3 (``flow/top/crossing_nets.tcl``). Over the lanes the grid is M8 and M9 with M7
 straps down to the lanes' M6 supply pins. The spine and north strip carry the whole stack: M1 and M2 rails, M5, M6 and M7
 straps up to M8. M7 straps are 0.544 um wide and M8 and M9 straps 1.6 um. M7 carries a pair of
-straps on every lane's centre line and repeats it every 10.824 um, M8 a strap of each net every
+straps on every lane's centre line and repeats it every 10.8 um, M8 a strap of each net every
 5.4 um and M9 one every 7.2 um, every sixth through a bump column (IR drop below).
 
 The grid is fed at bump sites on M9, 78 for each net, for IR analysis:
@@ -535,7 +557,7 @@ which is 87.7 mA in VDD and in VSS. It enters through the lane's 22 M6 pins of e
 apart, so about 4.0 mA a pin. The drop analysis draws a lane's current from the middle of each
 pin, and a pin is 0.288 um of M6 (1.32 ohm/um), so both nets must reach every lane's centre line
 on M7. A VDD strap lies 0.308 um west of it and a VSS strap 0.308 um east, and the M7 pitch is the
-lane pitch over 14 (10.824 um), so the pair repeats over all four lane columns. A lane is then
+lane pitch over 14 (151.2 um over 14, 10.8 um), so the pair repeats over all four lane columns. A lane is then
 crossed by 13 M7 straps of each net and fed by 286 V6 arrays of each net (13 straps by 22 pins),
 each of 28 cuts at a 78 nm pitch.
 

@@ -180,7 +180,14 @@ if {![grt::have_routes]} {
   error "eco: the routed database holds no global route guides"
 }
 est::set_parasitics_src detailed_routing
-log_cmd global_route -start_incremental
+
+# The incremental global route of repair_timing restores the guides of each rejected move, and the
+# installed router can miscount edge usage there (the tool's own issue tracker has it as a 3D edge
+# usage underflow). On the rebuild with the crossing nets it stopped the setup repair twice with
+# GRT-0232 after about 20 moves, on a route with no overflow. Congestion is therefore allowed
+# here, the end of the incremental route writes its congestion report, and detailed routing and
+# sign-off judge the result.
+log_cmd global_route -start_incremental -allow_congestion
 
 # Clock leaves and port registers, on the extracted parasitics
 # The routed tree moves registers against the estimates that the tree step and the global route
@@ -527,7 +534,11 @@ foreach name [dict keys $changed_nets] {
 utl::report "eco: [llength $moved] new, resized or moved cells, wires of $destroyed nets destroyed\
   ($neighbours nets beside them)"
 
-log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+log_cmd global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+set congestion_report $::env(REPORTS_DIR)/congestion_eco.rpt
+if {[file exists $congestion_report] && [file size $congestion_report] > 0} {
+  utl::warn FLW 10 "eco: the incremental global route left overflow, listed in $congestion_report"
+}
 
 # Detailed routing, with the flow's own hook and arguments
 source_step_tcl PRE DETAIL_ROUTE

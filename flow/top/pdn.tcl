@@ -32,7 +32,8 @@ set lane_centres [lsort -real -unique $lane_centres]
 
 # M7: a VDD and a VSS strap 72 nm apart on every lane's centre line. The drop analysis draws a
 # lane's current from the middle of each of its M6 pins, so a strap there keeps that current off
-# the M6 pin. The pitch is the lane pitch over 14 (10.824 um), so the pairs repeat over every lane.
+# the M6 pin. The pitch is the lane pitch over 14 (151.2 um over 14, 10.8 um), so the pairs repeat
+# over every lane.
 set lane_pitch [expr {[lindex $lane_centres 1] - [lindex $lane_centres 0]}]
 set m7_pitch [expr {$lane_pitch / round($lane_pitch / 10.8)}]
 set m7_offset [expr {fmod([lindex $lane_centres 0] - 0.308 - $core_x, $m7_pitch)}]

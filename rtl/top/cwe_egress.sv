@@ -32,6 +32,7 @@ module cwe_egress #(
 );
 
   logic [NUM_LANES-1:0] request;
+  logic [NUM_LANES-1:0] eligible;
   logic [NUM_LANES-1:0] drain;
   logic [NUM_LANES-1:0] grant;
   logic [NUM_LANES-1:0] pi_low;
@@ -90,10 +91,14 @@ module cwe_egress #(
   // Arbitration, held back while the queue could overflow
   assign room = ({1'b0, occupancy} + {3'd0, stage1_valid} + {3'd0, format_valid}) <= 4'd4;
 
+  // A lane's descriptor is popped in the cycle after the grant of its block's final beat, so
+  // that lane is not granted in that cycle: its next beat would read the old descriptor
+  assign eligible = request & ~lane_block_done;
+
   cwe_egress_arbiter #(.NUM_LANES(NUM_LANES)) u_arbiter (
     .clk     (clk),
     .rst_n   (rst_n),
-    .request (request),
+    .request (eligible),
     .drain   (drain),
     .room    (room),
     .grant   (grant)

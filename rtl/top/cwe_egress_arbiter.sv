@@ -1,4 +1,7 @@
-// Egress lane arbiter: draining lanes first, round robin after the lane served last
+// Egress lane arbiter: draining lanes first. While lanes drain, the other lanes with a beat
+// get one turn after every eleven beats of draining lanes, so that a lane still scanning
+// is not held for a whole drain, while a drain loses at most one beat in twelve. Each class
+// takes turns round robin, after the lane it served last.
 module cwe_egress_arbiter #(
   parameter int NUM_LANES = 8
 ) (
@@ -10,10 +13,16 @@ module cwe_egress_arbiter #(
   output logic [NUM_LANES-1:0] grant
 );
 
-  logic [NUM_LANES-1:0] after_last;
+  localparam logic [3:0] DRAIN_RUN = 4'd11;
+
+  logic [NUM_LANES-1:0] after_drain;
+  logic [NUM_LANES-1:0] after_other;
   logic [NUM_LANES-1:0] drain_request;
+  logic [NUM_LANES-1:0] other_request;
   logic [NUM_LANES-1:0] drain_grant;
-  logic [NUM_LANES-1:0] any_grant;
+  logic [NUM_LANES-1:0] other_grant;
+  logic                 drain_first;
+  logic [3:0]           drain_run;
 
   function automatic logic [NUM_LANES-1:0] above(logic [NUM_LANES-1:0] vector);
     logic [NUM_LANES-1:0] result;
@@ -33,15 +42,28 @@ module cwe_egress_arbiter #(
 
   // Both classes in parallel, then the class select
   assign drain_request = request & drain;
-  assign drain_grant   = next_turn(drain_request, after_last);
-  assign any_grant     = next_turn(request, after_last);
-  assign grant         = !room ? '0 : ((|drain_request) ? drain_grant : any_grant);
+  assign other_request = request & ~drain;
+  assign drain_grant   = next_turn(drain_request, after_drain);
+  assign other_grant   = next_turn(other_request, after_other);
+  assign drain_first   = (|drain_request) && !(drain_run == DRAIN_RUN && (|other_request));
+  assign grant         = !room ? '0 : (drain_first ? drain_grant : other_grant);
 
+  // Beats granted to draining lanes since the other class was last served, held at eleven
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      after_last <= '1;
+      after_drain <= '1;
+      after_other <= '1;
+      drain_run   <= 4'd0;
     end else if (|grant) begin
-      after_last <= above(grant);
+      if (drain_first) begin
+        after_drain <= above(grant);
+        if (drain_run != DRAIN_RUN) begin
+          drain_run <= drain_run + 4'd1;
+        end
+      end else begin
+        after_other <= above(grant);
+        drain_run   <= 4'd0;
+      end
     end
   end
 

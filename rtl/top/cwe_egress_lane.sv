@@ -45,12 +45,15 @@ module cwe_egress_lane (
   logic [127:0] hold_data;
   logic [4:0]   hold_bytes;
   logic         hold_last;
+  logic [12:0]  hold_length;
   logic         hold_load;
   logic         hold_clk;
   logic         head_valid;
   logic [127:0] head_data;
   logic [4:0]   head_bytes;
   logic         head_last;
+  logic [12:0]  head_length;
+  logic         last_here;
   logic         lane_drain;
   logic         finishing;
   logic [127:0] byte_mask;
@@ -86,12 +89,6 @@ module cwe_egress_lane (
     lane_drain <= out_drain;
   end
 
-  always_ff @(posedge clk) begin
-    if (capture_valid && capture_last) begin
-      length <= capture_length;
-    end
-  end
-
   // Holding register behind it
   assign hold_load = capture_valid & (hold_valid == pop);
 
@@ -103,9 +100,10 @@ module cwe_egress_lane (
   );
 
   always_ff @(posedge hold_clk) begin
-    hold_data  <= capture_data;
-    hold_bytes <= capture_bytes;
-    hold_last  <= capture_last;
+    hold_data   <= capture_data;
+    hold_bytes  <= capture_bytes;
+    hold_last   <= capture_last;
+    hold_length <= capture_length;
   end
 
   always_comb begin
@@ -137,6 +135,7 @@ module cwe_egress_lane (
   assign head_data  = hold_valid ? hold_data : capture_data;
   assign head_bytes = hold_valid ? hold_bytes : capture_bytes;
   assign head_last  = hold_valid ? hold_last : capture_last;
+  assign head_length = hold_valid ? hold_length : capture_length;
 
   // Bytes past the block's end are sent as zero
   always_comb begin
@@ -155,11 +154,23 @@ module cwe_egress_lane (
   assign drain        = lane_drain | finishing;
   assign beat_data    = head_data & byte_mask & {128{consumes}};
 
+  // The lane can hand over its next block, up to its last beat, while this block's padding
+  // and PI still wait. So the length is taken when the sector state consumes the block's
+  // last lane beat, and at the block's final beat the draining class passes to the next
+  // block, whose last beat may already be here.
+  assign last_here = (capture_valid & capture_last) | (hold_valid & hold_last);
+
+  always_ff @(posedge clk) begin
+    if (pop && head_last) begin
+      length <= head_length;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       finishing <= 1'b0;
     end else if (grant && beat_final) begin
-      finishing <= 1'b0;
+      finishing <= last_here;
     end else if (capture_valid && capture_last) begin
       finishing <= 1'b1;
     end

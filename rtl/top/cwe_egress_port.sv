@@ -129,7 +129,9 @@ module cwe_egress_port (
     .gated_clk (port_clk)
   );
 
-  // Sideband is cleared when nothing is shown, so it is known from the first cycle
+  // Sideband is cleared when nothing is shown. In a core reset these registers keep their
+  // values up to the second edge after core_rst_n falls, where port_valid is already low, and
+  // are zero from the third.
   always_ff @(posedge port_clk) begin
     egress_data <= head[127:0];
     {egress_status, egress_last, egress_tag} <= head[WIDTH-1:128] & {25{queue_busy}};

@@ -1,7 +1,7 @@
 // Ingress PI strip, realignment and dispatch.
 // Odd sectors start mid-beat, so their beats leave as the low half of the current beat over
 // the high half of the one before. A block goes to the lowest-numbered idle lane, which stays
-// chosen until its in_ready falls after the load, and blocks start at least 293 cycles apart.
+// chosen until its in_ready falls after the load, and blocks start at least 320 cycles apart.
 // After a core reset a lane is waking until its in_ready is seen low, because a lane whose
 // clock was stopped in reset still shows its old outputs for a few cycles after the top has
 // left reset.
@@ -78,10 +78,12 @@ module cwe_ingress_dispatch #(
     return vector & ~below;
   endfunction
 
-  // An incompressible block leaves the egress in 293 beats but enters in 260. Starting
-  // blocks closer than that lets two such drains overlap, and the round robin between
-  // them then stretches both lanes' drains and delays their next blocks.
-  localparam logic [8:0] SPACING = 9'd293;
+  // An incompressible block leaves the egress in 293 beats but enters in 260, and lanes
+  // still scanning can take one egress beat in twelve while it drains, so its egress time
+  // is at most 320 cycles. Starting blocks closer than that lets two such drains overlap,
+  // and the round robin between them then stretches both lanes' drains and delays their
+  // next blocks.
+  localparam logic [8:0] SPACING = 9'd320;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -7,7 +7,7 @@ module cwe_top_tb;
   localparam int BLOCK_BYTES = 4096;
   localparam int INGRESS_BEATS = 260;
   localparam int CASE_WORDS = 258;
-  localparam int MAX_BLOCKS = 32;
+  localparam int MAX_BLOCKS = 40;
   localparam int MAX_EGRESS_BYTES = 4688;
   localparam logic [5:0] RING_NODE = 6'h2A;
   localparam real RING_PERIOD = 10.0;
@@ -26,17 +26,22 @@ module cwe_top_tb;
 
   localparam int RING_ANSWER_LIMIT = 40;
 
-  // Blocks start at least 293 cycles apart. While a lane is idle the next block starts 294 cycles after the one
+  // Blocks start at least 320 cycles apart. While a lane is idle the next block starts 321 cycles after the one
   // before, since the spacing is counted from the cycle after the dispatch decision.
-  localparam int MIN_SPACING = 293;
-  localparam int IDLE_LANE_SPACING = 294;
+  localparam int MIN_SPACING = 320;
+  localparam int IDLE_LANE_SPACING = 321;
 
   // A block without a match leaves only in its drain, and a scan takes the same time for any data, so with
-  // egress_ready high its first egress beat comes a fixed time after its last ingress beat. From then on a draining
-  // lane goes first. Only lanes that have also finished their scans share the egress with it, apart from the one
-  // cycle after its first beat, in which its next beat is not ready yet.
+  // egress_ready high its first egress beat comes a fixed time after its last ingress beat, or one cycle later when
+  // a scanning lane takes its share turn in that cycle. From then on a draining lane goes first, and lanes still
+  // scanning get one turn after every eleven beats of draining lanes. Over the 293 beats of the drain that is at
+  // most 27 turns. Apart from those, only lanes that have also finished their scans share the egress with it, and
+  // the one cycle after its first beat stays idle, since its next beat is not ready yet.
   localparam int INCOMPRESSIBLE_LENGTH = 4114;
+  localparam int INCOMPRESSIBLE_BEATS = 293;
   localparam int INCOMPRESSIBLE_FIRST_OUT = 4119;
+  localparam int DRAIN_RUN = 11;
+  localparam int INCOMPRESSIBLE_SHARE = (INCOMPRESSIBLE_BEATS + DRAIN_RUN - 1) / DRAIN_RUN;
   localparam int INCOMPRESSIBLE_IDLE = 1;
   localparam int SCAN_CYCLES = 4107;
 
@@ -57,6 +62,12 @@ module cwe_top_tb;
   localparam int ALWAYS = 0;
   localparam int RANDOM = 1;
   localparam int STALL_ON_FIRST = 2;
+  localparam int CLOSED = 3;
+  localparam int SLOW = 4;
+
+  localparam int SLOW_EGRESS_PERIOD = 40;
+  localparam int STALL_GAP = 5200;
+  localparam int SLOW_JOIN_BEAT = 145;
 
   // Ports
   logic                   core_clk = 1'b0;
@@ -205,9 +216,12 @@ module cwe_top_tb;
   longint     block_first_out [0:MAX_BLOCKS-1];
   int         other_beats [0:MAX_BLOCKS-1];
   int         shared_beats [0:MAX_BLOCKS-1];
+  bit         share_before_first [0:MAX_BLOCKS-1];
   int         tag_block [0:255];
   logic [7:0] egress_bytes [0:MAX_BLOCKS*MAX_EGRESS_BYTES-1];
   int         first_after_reset = 0;
+  longint     previous_beat_cycle = -1;
+  int         previous_beat_block = -1;
   int         completed = 0;
   int         lost = 0;
   int         blocks_since_reset = 0;
@@ -465,6 +479,10 @@ module cwe_top_tb;
     decode_block(block, length);
   endtask
 
+  function automatic bit scanning(input int block, input longint cycle);
+    return cycle < block_loaded[block] + SCAN_CYCLES;
+  endfunction
+
   // Core side: ingress driver, egress sink and their checks
   bit traffic_on = 1'b0;
   int send_block = 0;
@@ -532,7 +550,10 @@ module cwe_top_tb;
     tail_wait[block] = 0;
     if (index == 0) begin
       block_first_out[block] = core_cycle;
+      share_before_first[block] = previous_beat_cycle == core_cycle - 1 && scanning(previous_beat_block, previous_beat_cycle);
     end
+    previous_beat_cycle = core_cycle;
+    previous_beat_block = block;
     for (int other = 0; other < block_total; other++) begin
       if (other != block && block_state[other] == IN_FLIGHT && block_beats[other] > 0) begin
         other_beats[other]++;
@@ -593,14 +614,21 @@ module cwe_top_tb;
   task automatic check_drain(input int block);
     longint first_out;
     longint idle;
+    int scanning_beats;
     first_out = block_first_out[block] - block_loaded[block];
-    idle = core_cycle - block_first_out[block] + 1 - egress_beat_count(INCOMPRESSIBLE_LENGTH) - shared_beats[block];
-    if (first_out != INCOMPRESSIBLE_FIRST_OUT) begin
-      fail($sformatf("block %0d (tag %h) without a match sent its first egress beat %0d cycles after its last ingress beat, not %0d",
-                     block, block_tag[block], first_out, INCOMPRESSIBLE_FIRST_OUT));
+    scanning_beats = other_beats[block] - shared_beats[block];
+    idle = core_cycle - block_first_out[block] + 1 - INCOMPRESSIBLE_BEATS - other_beats[block];
+    if (first_out != INCOMPRESSIBLE_FIRST_OUT && !(first_out == INCOMPRESSIBLE_FIRST_OUT + 1 && share_before_first[block])) begin
+      fail($sformatf("block %0d (tag %h) without a match sent its first egress beat %0d cycles after its last ingress beat, not %0d%s",
+                     block, block_tag[block], first_out, INCOMPRESSIBLE_FIRST_OUT,
+                     share_before_first[block] ? $sformatf(" or %0d", INCOMPRESSIBLE_FIRST_OUT + 1) : ""));
+    end
+    if (scanning_beats > INCOMPRESSIBLE_SHARE) begin
+      fail($sformatf("block %0d (tag %h) without a match gave %0d egress cycles in its drain to scanning lanes, over %0d",
+                     block, block_tag[block], scanning_beats, INCOMPRESSIBLE_SHARE));
     end
     if (idle > INCOMPRESSIBLE_IDLE) begin
-      fail($sformatf("block %0d (tag %h) without a match lost %0d egress cycles in its drain to idle cycles or scanning lanes",
+      fail($sformatf("block %0d (tag %h) without a match lost %0d egress cycles in its drain to idle cycles",
                      block, block_tag[block], idle));
     end
   endtask
@@ -710,6 +738,10 @@ module cwe_top_tb;
         end else begin
           egress_ready <= #(DRIVE_DELAY) 1'($urandom % 100 < 45);
         end
+      end else if (egress_policy == CLOSED) begin
+        egress_ready <= #(DRIVE_DELAY) 1'b0;
+      end else if (egress_policy == SLOW) begin
+        egress_ready <= #(DRIVE_DELAY) core_cycle % SLOW_EGRESS_PERIOD == 0;
       end else begin
         egress_ready <= #(DRIVE_DELAY) 1'b1;
       end
@@ -1005,6 +1037,7 @@ module cwe_top_tb;
       block_first_out[block] = 0;
       other_beats[block] = 0;
       shared_beats[block] = 0;
+      share_before_first[block] = 1'b0;
     end
     for (int tag = 0; tag < 256; tag++) begin
       tag_block[tag] = -1;
@@ -1343,14 +1376,168 @@ module cwe_top_tb;
     ring_read(8'h01, 8'hFE, 8'h00);
   endtask
 
-  // Test selection
-  int seed = 1;
-
-  initial begin
-    void'($value$plusargs("test=%s", test_name));
-    seed = test_name.len() * 7919 + 13;
-    void'($urandom(seed));
+  // Phases. A run can load a second case set once the engine is empty.
+  task automatic open_phase();
     clear_setup();
+    send_block = 0;
+    send_beat = 0;
+    send_limit = 0;
+    gap_cycles = 0;
+    stall_cycles = 0;
+    paused = 1'b0;
+    completed = 0;
+    lost = 0;
+    first_after_reset = 0;
+    blocks_since_reset = 0;
+    ingress_policy = ALWAYS;
+    egress_policy = ALWAYS;
+    print_figure = 1'b0;
+    last_progress = core_cycle;
+  endtask
+
+  task automatic close_phase();
+    repeat (20) @(posedge core_clk);
+    for (int block = 0; block < block_total; block++) begin
+      if (block_state[block] != DONE && block_state[block] != LOST) begin
+        fail($sformatf("block %0d never completed", block));
+      end
+    end
+    ring_expect_silence(30, "the end of the run");
+    if (egress_valid !== 1'b0) begin
+      fail("egress_valid high with no block left in the engine");
+    end
+    if ($test$plusargs("verbose")) begin
+      for (int block = 0; block < block_total; block++) begin
+        $display("block %0d tag %h length %0d: started at cycle %0d, last beat at %0d, %0d cycles", block, block_tag[block],
+                 case_length(block), block_start[block], block_finish[block], block_finish[block] - block_start[block]);
+        $display("  last ingress beat at %0d, first and last egress beats %0d and %0d cycles later, %0d beats of other blocks between",
+                 block_loaded[block], block_first_out[block] - block_loaded[block], block_finish[block] - block_loaded[block],
+                 other_beats[block]);
+      end
+    end
+    $display("%0d blocks returned and checked, %0d lost to resets, %0d core cycles, %0d ring frames", completed, lost,
+             core_cycle, ring_frames_seen);
+    if (print_figure && completed == block_total) begin
+      print_throughput();
+    end
+  endtask
+
+  task automatic wait_block_loaded(input int block);
+    while (block_state[block] == WAITING || block_state[block] == LOADING) begin
+      @(posedge core_clk);
+    end
+  endtask
+
+  // Back-to-back blocks start in order, so eight consecutive starts are one block of each lane
+  task automatic check_lane_windows();
+    longint window;
+    longint longest;
+    longest = 0;
+    for (int block = NUM_LANES; block + NUM_LANES < block_total; block++) begin
+      window = block_start[block + NUM_LANES] - block_start[block];
+      if (window > longest) begin
+        longest = window;
+      end
+      if (window > CYCLES_PER_BLOCK_LIMIT) begin
+        fail($sformatf("block %0d started %0d cycles after block %0d, over the bound of %0d for one lane's block",
+                       block + NUM_LANES, window, block, CYCLES_PER_BLOCK_LIMIT));
+      end
+    end
+    $display("longest start-to-start time in one lane %0d cycles", longest);
+  endtask
+
+  // Block A goes to lane 0 with the egress closed, and block B follows it into the same lane, which takes and finishes
+  // B while the egress still holds A. Both must come out whole under their own tags and lengths.
+  task automatic run_two_block_stall();
+    open_phase();
+    case_set = "alternating";
+    block_total = 2;
+    block_source[0] = 8;
+    block_source[1] = 9;
+    block_tag[0] = 8'hFF;
+    block_tag[1] = 8'h5E;
+    completes_before[0] = 1;
+    egress_policy = CLOSED;
+    $display("two-block stall: case blocks 8 and 9 of set %s, egress_ready low", case_set);
+    load_cases();
+
+    send_limit = 1;
+    wait_block_loaded(0);
+    if (block_loaded[0] - block_start[0] != INGRESS_BEATS - 1) begin
+      fail($sformatf("block 0 went in over %0d cycles, not %0d", block_loaded[0] - block_start[0] + 1, INGRESS_BEATS));
+    end
+    while (core_cycle < block_loaded[0] + STALL_GAP) begin
+      @(posedge core_clk);
+    end
+    send_limit = 2;
+    wait_block_loaded(1);
+    while (core_cycle < block_loaded[1] + STALL_GAP) begin
+      @(posedge core_clk);
+    end
+    $display("[%0.1f ns] egress_ready opens", $realtime);
+    egress_policy = ALWAYS;
+    wait_all_blocks();
+    if (block_state[1] == DONE && block_first_out[1] <= block_finish[0]) begin
+      fail($sformatf("block 1 (tag %h) sent its first egress beat before block 0 (tag %h) had completed", block_tag[1], block_tag[0]));
+    end
+    close_phase();
+  endtask
+
+  // Slow egress. Block 0 has no match and drains alone at first. Blocks 1 to 6 are all zero and are offered when it
+  // has sent SLOW_JOIN_BEAT beats, so that their drains, about 4,400 cycles later, meet its last sector and its padding
+  // and PI share the egress seven ways. Block 7, also all zero, is offered once block 0 has sent its last compressed
+  // byte, so it goes to lane 0, which finishes it while block 0 still waits in the egress.
+  task automatic run_slow_egress();
+    open_phase();
+    case_set = "alternating";
+    block_total = 8;
+    block_source[0] = 1;
+    for (int block = 1; block < block_total; block++) begin
+      block_source[block] = 9;
+    end
+    egress_policy = SLOW;
+    $display("slow egress: %0d blocks of case set %s, egress_ready high one cycle in %0d", block_total, case_set,
+             SLOW_EGRESS_PERIOD);
+    load_cases();
+
+    send_limit = 1;
+    while (block_beats[0] < SLOW_JOIN_BEAT) begin
+      @(posedge core_clk);
+    end
+    send_limit = 7;
+    while (block_state[0] == IN_FLIGHT && block_beats[0] <= last_data_beat(case_length(0))) begin
+      @(posedge core_clk);
+    end
+    send_limit = 8;
+    wait_all_blocks();
+
+    // Guards the run itself, not a rule of the engine
+    if (block_state[7] == DONE && block_finish[0] <= block_loaded[7] + SCAN_CYCLES) begin
+      fail($sformatf("block 0 completed %0d cycles before the end of block 7's scan, so the run no longer covers a lane that finishes a block behind another",
+                     block_loaded[7] + SCAN_CYCLES - block_finish[0]));
+    end
+    close_phase();
+  endtask
+
+  // Dense blocks, whose output leaves during their scans, alternate with blocks without a match
+  task automatic run_alternating();
+    open_phase();
+    case_set = "alternating";
+    block_total = 40;
+    for (int block = 0; block < block_total; block++) begin
+      block_source[block] = block % 8;
+    end
+    print_figure = 1'b1;
+    $display("alternating workload: %0d blocks of case set %s", block_total, case_set);
+    load_cases();
+    send_limit = block_total;
+    wait_all_blocks();
+    check_lane_windows();
+    close_phase();
+  endtask
+
+  // Test selection
+  task automatic select_run();
     if (test_name == "workload") begin
       case_set = "workload";
       block_total = 32;
@@ -1422,11 +1609,24 @@ module cwe_top_tb;
     end else begin
       fail($sformatf("unknown test %s", test_name));
     end
+  endtask
+
+  int seed = 1;
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    seed = test_name.len() * 7919 + 13;
+    void'($urandom(seed));
+    check_crc();
+    power_on_reset();
+    if (test_name == "order") begin
+      run_two_block_stall();
+    end
+
+    open_phase();
+    select_run();
     $display("test %s: %0d blocks of case set %s, core clock %0.3f ns", test_name, block_total, case_set, core_period);
     load_cases();
-    check_crc();
-
-    power_on_reset();
     if (test_name == "pi_errors") begin
       run_pi_errors();
     end else if (test_name == "core_reset") begin
@@ -1441,32 +1641,14 @@ module cwe_top_tb;
       send_limit = block_total;
       wait_all_blocks();
     end
-    repeat (20) @(posedge core_clk);
+    close_phase();
 
-    // Final accounting
-    for (int block = 0; block < block_total; block++) begin
-      if (block_state[block] != DONE && block_state[block] != LOST) begin
-        fail($sformatf("block %0d never completed", block));
-      end
+    if (test_name == "backpressure") begin
+      run_slow_egress();
+    end else if (test_name == "arbiter") begin
+      run_alternating();
     end
-    ring_expect_silence(30, "the end of the run");
-    if (egress_valid !== 1'b0) begin
-      fail("egress_valid high with no block left in the engine");
-    end
-    if ($test$plusargs("verbose")) begin
-      for (int block = 0; block < block_total; block++) begin
-        $display("block %0d tag %h length %0d: started at cycle %0d, last beat at %0d, %0d cycles", block, block_tag[block],
-                 case_length(block), block_start[block], block_finish[block], block_finish[block] - block_start[block]);
-        $display("  last ingress beat at %0d, first and last egress beats %0d and %0d cycles later, %0d beats of other blocks between",
-                 block_loaded[block], block_first_out[block] - block_loaded[block], block_finish[block] - block_loaded[block],
-                 other_beats[block]);
-      end
-    end
-    $display("%0d blocks returned and checked, %0d lost to resets, %0d core cycles, %0d ring frames", completed, lost,
-             core_cycle, ring_frames_seen);
-    if (print_figure && completed == block_total) begin
-      print_throughput();
-    end
+
     if (error_count == 0) begin
       $display("BENCH PASS");
     end else begin

@@ -73,30 +73,35 @@ def hex_word(data):
     return f"{int.from_bytes(data, 'little'):032x}\n"
 
 
+def write_files(name, header, rows):
+    """Write a case set: rows of (ingress stream, compressed bytes, reference tag, kind code,
+    comment)."""
+    ingress = [header]
+    compressed = [header]
+    table = [header]
+    for index, (stream, packed, ref_tag, code, comment) in enumerate(rows):
+        ingress += [hex_word(stream[i:i + 16]) for i in range(0, len(stream), 16)]
+        compressed.append(f"@{index * CASE_WORDS:x}\n")
+        padded = packed + bytes(-len(packed) % 16)
+        compressed += [hex_word(padded[i:i + 16]) for i in range(0, len(padded), 16)]
+        table.append(f"{ref_tag:08x}{len(packed):04x}{code:02x}00  // {comment}\n")
+
+    (HERE / f"{name}_ingress.hex").write_text("".join(ingress))
+    (HERE / f"{name}_compressed.hex").write_text("".join(compressed))
+    (HERE / f"{name}_blocks.hex").write_text("".join(table))
+
+
 def write_set(name, entries):
     rng = random.Random(f"top-{name}")
-    ingress = [HEADER]
-    compressed = [HEADER]
-    blocks = [HEADER]
+    rows = []
     for index, (kind, seed) in enumerate(entries):
         block = GENERATORS[kind](seed)
         ref_tag = WRAPPING_TAGS.get((name, index), rng.getrandbits(32))
         packed = model.compress(block)
         if model.decompress(packed) != block or not 1 <= len(packed) <= 4114:
             raise SystemExit(f"{name} block {index} ({kind} {seed}) does not round-trip")
-
-        stream = model.ingress_sectors(block, ref_tag)
-        ingress += [hex_word(stream[i:i + 16]) for i in range(0, len(stream), 16)]
-
-        compressed.append(f"@{index * CASE_WORDS:x}\n")
-        padded = packed + bytes(-len(packed) % 16)
-        compressed += [hex_word(padded[i:i + 16]) for i in range(0, len(padded), 16)]
-
-        blocks.append(f"{ref_tag:08x}{len(packed):04x}{KIND_CODES[kind]:02x}00  // {kind} {seed}\n")
-
-    (HERE / f"{name}_ingress.hex").write_text("".join(ingress))
-    (HERE / f"{name}_compressed.hex").write_text("".join(compressed))
-    (HERE / f"{name}_blocks.hex").write_text("".join(blocks))
+        rows.append((model.ingress_sectors(block, ref_tag), packed, ref_tag, KIND_CODES[kind], f"{kind} {seed}"))
+    write_files(name, HEADER, rows)
 
 
 def main():

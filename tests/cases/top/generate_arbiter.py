@@ -26,29 +26,16 @@ KIND_BASE = len(generate.GENERATORS) + 1
 
 def main():
     rng = random.Random("top-arbiter")
-    ingress = [HEADER]
-    compressed = [HEADER]
-    table = [HEADER]
+    rows = []
     for index, (kind, block) in enumerate(lane_arbiter.blocks()):
         ref_tag = rng.getrandbits(32)
         packed = model.compress(block)
         if model.decompress(packed) != block or len(packed) != 4114:
             raise SystemExit(f"arbiter block {index} ({kind}) is not an incompressible block")
-
-        stream = model.ingress_sectors(block, ref_tag)
-        ingress += [generate.hex_word(stream[i:i + 16]) for i in range(0, len(stream), 16)]
-
-        compressed.append(f"@{index * generate.CASE_WORDS:x}\n")
-        padded = packed + bytes(-len(packed) % 16)
-        compressed += [generate.hex_word(padded[i:i + 16]) for i in range(0, len(padded), 16)]
-
         code = KIND_BASE + lane_arbiter.KINDS.index(kind)
-        table.append(f"{ref_tag:08x}{len(packed):04x}{code:02x}00  // {kind}\n")
-
-    (HERE / "arbiter_ingress.hex").write_text("".join(ingress))
-    (HERE / "arbiter_compressed.hex").write_text("".join(compressed))
-    (HERE / "arbiter_blocks.hex").write_text("".join(table))
-    print(f"arbiter: {len(table) - 1} blocks")
+        rows.append((model.ingress_sectors(block, ref_tag), packed, ref_tag, code, kind))
+    generate.write_files("arbiter", HEADER, rows)
+    print(f"arbiter: {len(rows)} blocks")
     return 0
 
 
