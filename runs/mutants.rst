@@ -185,3 +185,9 @@ Runs
 The lane's "before" figures are from the last full lane run, whose RTL is unchanged. Every run
 passes with no mutant, and the draw is the same as before. Gate-level simulation and coverage
 were not rerun with the new run.
+
+After the egress mend (commit ``ade11aa``), ``signoff run signoff/cwe_top.toml --only
+lock,design,bench,coverage,mutants -j 4`` passed: bench 17 of 17 items, coverage 3 of 3,
+and mutants 29 of 30 over all modules and 18 of 20 in control logic, with one mutant proved
+equivalent. The survivors are the three known above (10, 96, and the emitter's
+``literal_high_empty[1]`` stuck at 1, now number 98), and none lies in the egress.

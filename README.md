@@ -12,44 +12,43 @@ as a top level (`cwe_top`) that places a hardened lane partition (`cwe_lane`, 8 
 ![Placed top level: eight lanes in two rows of four, the spine between them with the top's cells, the north strip with the port registers, and the pins](runs/cwe_top_place.png)
 
 **Status: the lane is signed off; the top is not. Release 1.0 has not been made.** The top's
-last whole `signoff` run (on the eco3 database of the flow before commit `235881f`) is SIGNOFF
-OPEN: every check passes but slew, with 9 pins over the limit at SS and none at TT or FF. The
-flow has changed since (the crossing nets, below), and both levels were rebuilt from a clean
-checkout with it; the rebuilt top has no whole `signoff` run yet.
+RTL changed at commit `ade11aa` (the egress, below), so every earlier layout of the top and its
+sign-off runs stand for the RTL before it. The top is being laid out again from synthesis with
+that RTL; figures below that come from earlier builds say so.
 
 - The lane on the frozen outline (139.212 x 116.370 um) has SIGNOFF PASS (setup +87.6 ps at SS,
   hold +5.1 ps at FF), built at commit `4931010` (`runs/cwe_lane_route.rst`), and `signoff run
   signoff/cwe_lane.toml --release` on that build passes too (29 checks, run at commit `2ddf197`).
-  Rebuilt from a clean checkout at `422ee41` (`make lane-final lane-views NUM_CORES=8`), it repeats
-  that build exactly and `signoff run signoff/cwe_lane.toml` passes again (29 checks;
-  `runs/cwe_top_crossings.rst`). The top uses its views; its hand-off views and reports are built
-  from that database (`runs/cwe_lane_reports.rst`).
+  Its RTL has not changed since. Rebuilt from a clean checkout at `ade11aa` (`make lane-final
+  lane-views NUM_CORES=8`), it repeats that build, and `make signoff-lane NUM_CORES=3` on it gives
+  SIGNOFF PASS again (29 checks, setup +87.6 ps, hold +5.1 ps, 61.3 mW). The top uses its views;
+  its hand-off views and reports are built from that database (`runs/cwe_lane_reports.rst`).
 - The top's last whole `signoff` run (`signoff run signoff/cwe_top.toml -j 14 --record`, on the
-  `eco3` database of `make top-eco-3` at commit `3b9c16e`, configuration of `9a3dfa1`; record
-  "Whole sign-off run on the eco3 database" in `runs/cwe_top_closure.rst`): SIGNOFF OPEN, 28
-  checks pass, among them drc, lvs, routing, ir (1.82% VDD, 1.70% VSS), rtl, equiv, gatesim,
-  clocks (port registers within 26.8 ps of the mean at SS against 58.8 ps) and every timing item
-  of both modes at SS, TT and FF (setup +41.7 ps at SS, hold +9.3 ps at FF). Open: slew, 9 pins
-  over 320 ps at SS (up to 356.2 ps). Flat timing (`scripts/flat_timing.sh`) passed on that
-  database: func setup +41.7 ps, func hold +2.9 ps at FF.
-- Every slew miss of the eco2 and eco3 runs sat at the far end of a net of about 125 um between
-  the spine and the north strip, across the upper row of lanes, which has no cell row for a
-  repeater, routed on M3 behind a `BUFx2` that the resizer had put at one end. Since commit
-  `235881f` (form of `ea34b4a`) each such crossing is a net of its own before the placement's
-  repair, up a channel from a `BUFx12f` at one mouth to a buffer at the other, left out of every
-  `repair_design`, on M4 to M7, and the channels lose M2 to M4 for the global route
-  (`flow/top/crossing_nets.tcl`). The top rebuilt with it from synthesis at `ea34b4a` routed to
-  zero violations and read 2 slew pins at SS on its extraction before the ECO, on one net that
-  is no crossing (21 on the earlier build; record `runs/cwe_top_crossings.rst`). The ECO's first
-  pass now routes only its changes, and its database (`eco`) is the one that sign-off reads. On
-  the rebuild that pass has not finished: its third start stopped in the setup repair's
-  incremental global route with GRT-0232 (congestion too high), whose cause is not found yet.
+  `eco3` database of `make top-eco-3` at commit `3b9c16e`, configuration of `9a3dfa1`, RTL before
+  `ade11aa`; record "Whole sign-off run on the eco3 database" in `runs/cwe_top_closure.rst`):
+  SIGNOFF OPEN, 28 checks pass, among them drc, lvs, routing, ir (1.82% VDD, 1.70% VSS), rtl,
+  equiv, gatesim, clocks and every timing item of both modes at SS, TT and FF (setup +41.7 ps at
+  SS, hold +9.3 ps at FF). Open: slew, 9 pins over 320 ps at SS (up to 356.2 ps).
+- Every slew miss of those runs sat at the far end of a net of about 125 um between the spine
+  and the north strip, across the upper row of lanes, which has no cell row for a repeater. Since
+  commit `235881f` (form of `ea34b4a`) each such crossing is a net of its own before the
+  placement's repair, up a channel from a `BUFx12f` at one mouth to a buffer at the other, on M4
+  to M7 (`flow/top/crossing_nets.tcl`); the build with it at `ea34b4a` read 2 slew pins at SS
+  before its ECO (`runs/cwe_top_crossings.rst`). Its ECO stopped in the setup repair's
+  incremental global route with GRT-0232 on a route without overflow; the ECO now allows
+  congestion there and reports any that is left (`flow/top/eco.tcl`).
+- The function checks of the top at `ade11aa` pass: bench 17 of 17 items, coverage 99.77% of
+  lines and 99.49% of branches, mutants 29 of 30 and 18 of 20 (`runs/mutants.rst`).
 
 RTL freeze: the RTL is frozen at commit `3871b35`. From there on an RTL change needs a reason from
 a report, a review or a failing test, given in its commit. Since then the lane's assertions
 changed (commit `9f4946e`, for the top's gate-level runs), and the egress port's read pointer
 copies count a registered copy of the read (commit `4931010`), because the routed top missed setup
-by 108.5 ps at SS on them.
+by 108.5 ps at SS on them. The egress keeps each block's length, draining class and descriptor
+with the block, and gives lanes still scanning one turn after every eleven drain beats, with
+blocks started at least 320 cycles apart (commit `ade11aa`), because testbench runs returned a
+block with the next block's length and tag and lanes took up to 5,224 cycles a block
+(`runs/egress_blocks.rst`).
 
 Targets and results
 -------------------
@@ -67,7 +66,7 @@ runs' figures are in `runs/signoff.csv`.
 | hold repair | (cell count) | 816 hold cells after the tree, 159 more at global route, 86 in the ECO's first pass, 14 in its second and 3 in its third | `runs/cwe_top_closure.rst` |
 | I/O budgets | 470 ps ingress and egress, 5 ns ring | met in both modes; on eco2 the worst output path, `egress_valid`, had +72.9 ps at SS | `signoff`, `make reports-top` |
 | routing, DRC, LVS | zero violations, clean | top: detailed route 0 violations; drc, lvs and routing pass | `signoff` |
-| throughput | at most 4,700 cycles per block | 4,671 (worst of workload 4,671, random 4,636, dictionary 4,378) | top testbench, `runs/throughput.rst` |
+| throughput | at most 4,700 cycles per block | 4,659 (worst of workload 4,659, alternating 4,659, random 4,636, dictionary 4,378); longest time of one lane's block in the alternating run 4,659 | top testbench at `ade11aa`, `runs/egress_blocks.rst` |
 | hash to compare | at most 6 cycles | 5 for every position | `make check-latency` |
 | SLVT share | at most 28% per level | lane 8.4% (build of `96b3302`); top 10.6% placed | `make check-slvt`, top placement report |
 | lane outline | about 1:1.2, 52% start | 139.212 x 116.370 um (1.2 wide to 1 high), 52.16% start | `make check-lane-floorplan` |
@@ -102,7 +101,9 @@ Open, each with its row in `signoff/pending`:
 - the top's sign-off on the rebuilt database, and release 1.0, which wait for that;
 - `make signoff` from a clean checkout in one go has not run; its stages and checks ran one by one.
 
-Known weaknesses: `u_egress.g_lane[1].u_lane.hold_clk` gates 134 registers that placement
+Known weaknesses: the limits of the egress checks listed in `runs/egress_blocks.rst` (the
+4,120-cycle first beat never occurs, and the rule that a lane is not granted in the cycle after
+its block's last beat is seen only in the two-block stall); `u_egress.g_lane[1].u_lane.hold_clk` gates 147 registers that placement
 spreads over the spine, so its branch runs late and most hold repair is there; nine mutant
 survivors have no test that can reach them (`runs/mutants.rst`); the lane's hold slack of 5.1 ps
 at FF lies within the 4 to 6 ps by which flat timing reads a block's hold worse (the flat check
