@@ -90,6 +90,10 @@ if {[env_var_exists_and_non_empty TOP_ECO_LONG_NETS] && $::env(TOP_ECO_LONG_NETS
     }
     set pin_name [string map {\\ {}} $pin_name]
     set iterm [$block findITerm $pin_name]
+    # The report drops the escapes that the database keeps in a bus register's name
+    if {$iterm eq "NULL"} {
+      set iterm [$block findITerm [string map {[ \\[ ] \\]} $pin_name]]
+    }
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
       error "eco: slew miss at $pin_name, which the database does not hold"
     }
