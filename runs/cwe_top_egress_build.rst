@@ -78,3 +78,46 @@ The ECO's first start stopped at once in its slew reading::
 
 The timing report prints a bus register's name without the escapes that the database keeps
 (``beat_data\[124\]$_DFF_P_``). The ECO now looks the name up again with its brackets escaped.
+
+ECO, first pass
+---------------
+
+``make top-eco NUM_CORES=12`` again, with the lookup mended. The incremental global route of the
+repair now allows congestion (``flow/top/eco.tcl``); the setup repair ran through where the build
+of ``ea34b4a`` twice stopped with GRT-0232, the router printed no GRT message at all, and the end
+of the incremental route wrote no congestion report (no overflow left). Whether the repair met
+congestion on the way is not logged. The pass read::
+
+  eco: 2 nets drive the 5 slew misses and go to the upper layers
+  eco: port registers at slow, mean 571.4 ps, worst 35.4 ps off, 152 more than 25 ps early, 152 buffers inserted
+  [INFO RSZ-0038] Inserted 83 buffers in 51 nets.                  (repair_design)
+  final |  0 | 98 | 16 | 1 | 8 | +0.0% | 60.709 | ...               (setup repair, 60 ps margin)
+  [INFO RSZ-0032] Inserted 220 hold buffers.
+  eco: 716 new, resized or moved cells, wires of 3308 nets destroyed (864 nets beside them)
+  [INFO DRT-0199]   Number of violations = 11327.                   (first pass)
+  [INFO DRT-0199]   Number of violations = 808.
+  [ERROR DRT-1231] Pin g_lane\[1\].u_queue.next_tag\[6\]$_DFF_P_/D does not have access point
+  [WARNING FLW-0004] eco: DRT-1231 on 1 pins, the wires of 340 nets on cells within 5 um of them destroyed, routing again
+  [INFO DRT-0199]   Number of violations = 12276.                   (first pass of the second route)
+  ... 1223, 892, 434, 426, 424, 423, and 423 for the remaining 58 passes
+  eco: detailed route left 423 violations
+
+Its final report (extracted at each corner)::
+
+  final slow setup_wns_ps 8.2
+  final slow hold_wns_ps 18.0
+  final fast setup_wns_ps 209.3
+  final fast hold_wns_ps 1.0
+
+Timing closed, but the route did not. The 423 markers lie on 262 nets, mostly in the spine
+between x = 300 and 450 um (106 in the 25 um square at (400, 125) um alone) and 41 in the north
+strip near (425, 275) um; 76 touch a supply rail and 32 the clock net of lane 0's egress holding
+register. By type: 151 end-of-line keep-outs, 77 shorts (58 on M2), 69 metal spacings, 31
+rechecks, 31 end-of-line, 36 of the M6/M7 rectangle-only rule with 12 enclosures, and 18 cut
+spacings. The pass put 152 delay buffers on port registers (15 on the build of ``ea34b4a``),
+since the routed tree's port registers came out earlier against the mean than the global route
+estimated, and together with 220 hold buffers these went into the spine's densest rows.
+
+A reroute stage (``make top-eco-reroute``, ``flow/top/eco_reroute.tcl``) takes the first pass's
+database, destroys the wires of the markers' nets and of every net on a cell within 2 um of a
+marker (10,600 nets here), and routes again in a variant of its own (``eco_route``).

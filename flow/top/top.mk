@@ -148,6 +148,20 @@ top-eco-3:
 	$(call top_eco_pass,eco3,$(TOP_ECO2_RESULTS),0,$(TOP_ECO2_SETUP_MARGIN),45,1)
 top-eco: top-eco-1
 
+# Reroute of the first pass's database around the markers that its detailed route left (eco_route),
+# for a pass that ends with violations: every wire on a cell within TOP_REROUTE_REACH um of a
+# marker goes, and the router picks those cells' access anew (eco_reroute.tcl)
+TOP_REROUTE_REACH ?= 2
+TOP_REROUTE_RESULTS := $(TOP_WORK)/results/asap7/cwe_top/eco_route
+.PHONY: top-eco-reroute
+top-eco-reroute:
+	$(TOP_FLOW) FLOW_VARIANT=eco_route run RUN_SCRIPT=$(CURDIR)/flow/top/eco_reroute.tcl \
+	  RUN_LOG_NAME_STEM=6_eco_reroute TOP_ROUTED=$(TOP_ECO_RESULTS)/6_1_fill.odb \
+	  TOP_ROUTED_DRC=$(TOP_WORK)/reports/asap7/cwe_top/eco/5_route_drc.rpt TOP_REROUTE_REACH=$(TOP_REROUTE_REACH)
+	cp $(TOP_ECO_RESULTS)/6_final.sdc $(TOP_REROUTE_RESULTS)/6_1_fill.sdc
+	cp $(TOP_ECO_RESULTS)/6_final.sdc $(TOP_REROUTE_RESULTS)/6_final.sdc
+	$(TOP_FLOW) FLOW_VARIANT=eco_route do-6_report do-gds
+
 top-final-report:
 	$(TOP_REPORT_ENV) TOP_FINAL=$(TOP_RESULTS) openroad -no_init -no_splash -threads $(NUM_CORES) -exit \
 	  flow/top/report_final.tcl > $(TOP_WORK)/final_report.txt

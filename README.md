@@ -13,8 +13,14 @@ as a top level (`cwe_top`) that places a hardened lane partition (`cwe_lane`, 8 
 
 **Status: the lane is signed off; the top is not. Release 1.0 has not been made.** The top's
 RTL changed at commit `ade11aa` (the egress, below), so every earlier layout of the top and its
-sign-off runs stand for the RTL before it. The top is being laid out again from synthesis with
-that RTL; figures below that come from earlier builds say so.
+sign-off runs stand for the RTL before it. The top was laid out again from synthesis at that
+commit (`runs/cwe_top_egress_build.rst`): it routed to zero violations before its ECO, and the
+ECO (`make top-eco`, database `eco`) closed timing in the flow's final report (setup +8.2 ps at
+SS, hold +18.0 ps at SS and +1.0 ps at FF, extracted) but left 423 detailed-route violations in
+the densest part of the spine, so its DRC, LVS and routing cannot pass. A whole `signoff` run on
+that database was started with `--record` at commit `3a0e519`; its result is not in this
+commit. A reroute around the markers (`make top-eco-reroute`, variant `eco_route`) is being
+tried; sign-off does not read it.
 
 - The lane on the frozen outline (139.212 x 116.370 um) has SIGNOFF PASS (setup +87.6 ps at SS,
   hold +5.1 ps at FF), built at commit `4931010` (`runs/cwe_lane_route.rst`), and `signoff run
@@ -54,8 +60,8 @@ Targets and results
 -------------------
 
 The lane's figures come from its `signoff` run on the build of commit `4931010`; the top's from
-its whole `signoff` run on the `eco3` database (above), unless the row names another run. Both
-runs' figures are in `runs/signoff.csv`.
+its whole `signoff` run on the `eco3` database (above), of the RTL before `ade11aa`, unless the
+row names another run. Both runs' figures are in `runs/signoff.csv`.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -86,8 +92,9 @@ Closed: the specification and interface (`doc/`), the design review with the rev
 clocking plan, the reference model, the RTL of both levels (frozen), both self-checking
 testbenches with their runs (the top's `framing` run checks blocks whose framing disagrees with
 `ingress_first`), coverage and mutants in CI, the constraints of both modes, the lane from RTL to
-GDS with SIGNOFF PASS and a passing release run, the top's clock tree, setup, hold, routing, DRC,
-LVS, IR drop, RTL comparison and flat timing on the eco3 database, the supply bump list generated
+GDS with SIGNOFF PASS and a passing release run, the egress mend with its tests (commit
+`ade11aa`), the top's clock tree, setup, hold, routing, DRC, LVS, IR drop, RTL comparison and
+flat timing on the eco3 database of the RTL before it, the supply bump list generated
 from the bump pattern (`signoff/bumps.py`, `make check-bumps`), the hand-off views and reports of
 both levels by make (the top's from the eco3 database of the earlier flow,
 `runs/cwe_top_reports.rst`; not yet from the rebuild), and the
@@ -95,10 +102,14 @@ project's own checks, each seen failing on a bad input (`make check-faults`).
 
 Open, each with its row in `signoff/pending`:
 
-- slew at the top: 9 pins at SS on the eco3 database, after three attempts with different causes
-  addressed (155, 36, 29 and 9 pins; `runs/cwe_top_closure.rst`); the fourth attempt, the
-  crossing nets, read 2 pins on its routed extraction before the ECO, and has no sign-off run yet;
-- the top's sign-off on the rebuilt database, and release 1.0, which wait for that;
+- the top's layout with the mended egress: its ECO left 423 detailed-route violations
+  (`runs/cwe_top_egress_build.rst`), so its drc, lvs and routing checks cannot pass until a
+  reroute or a new ECO pass clears them; its whole `signoff` run is not in this commit;
+- slew at the top: 9 pins at SS on the eco3 database of the RTL before `ade11aa`, after three
+  attempts (155, 36, 29 and 9 pins; `runs/cwe_top_closure.rst`); the fourth, the crossing nets,
+  read 5 pins on 2 non-crossing nets on the new layout's extraction before its ECO, and none on
+  the ECO's own estimate after its repair;
+- release 1.0, which waits for the top's sign-off;
 - `make signoff` from a clean checkout in one go has not run; its stages and checks ran one by one.
 
 Known weaknesses: the limits of the egress checks listed in `runs/egress_blocks.rst` (the
@@ -124,7 +135,7 @@ KLayout. `build/` holds every generated file.
 | `.ci/run` (calls `make ci`) | the test command: both levels' benches, coverage and mutants; the lane's flow through global placement with its floorplan check and early sign-off; the top's netlist with its early sign-off; four-state, latency, SLVT and bump list checks |
 | `make lane-final lane-views` | the lane to GDS, and its views for the top |
 | `make top-final` | the top to GDS, on the lane's views |
-| `make top-eco` | scripted repair on the routed top (`eco`), rerouting only the nets that it changes, written with its final report and GDS; its database is the one that sign-off, the checks and the hand-off read. `top-eco-2` and `top-eco-3` run a further pass from the one before, for a build whose first pass leaves misses |
+| `make top-eco` | scripted repair on the routed top (`eco`), rerouting only the nets that it changes, written with its final report and GDS; its database is the one that sign-off, the checks and the hand-off read. `top-eco-2` and `top-eco-3` run a further pass from the one before, for a build whose first pass leaves misses (they last ran at commit `3b9c16e`, on the layout of the RTL before `ade11aa`); `make top-eco-reroute` reroutes the first pass's database around the markers that its route left (variant `eco_route`, not read by sign-off) |
 | `make handoff`, `make reports` | the hand-off views of both levels (GDS, abstract, Liberty at SS, TT and FF, netlist, SPEF, SDC of each mode, the top's stand-alone SDCs and pin order file) in `build/handoff`, and timing and IR reports in `build/reports` |
 | `make checks`, `make check-faults` | the project's own checks on the final databases (floorplans, scan shift, four-state, latency, SLVT, flat timing, memory, bumps), and each on a bad input that must fail |
 | `make signoff` | every level from a clean checkout to GDS and the top's ECO, then `signoff run` on both levels and the project's checks |
