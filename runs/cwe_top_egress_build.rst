@@ -121,3 +121,7 @@ estimated, and together with 220 hold buffers these went into the spine's denses
 A reroute stage (``make top-eco-reroute``, ``flow/top/eco_reroute.tcl``) takes the first pass's
 database, destroys the wires of the markers' nets and of every net on a cell within 2 um of a
 marker (10,600 nets here), and routes again in a variant of its own (``eco_route``).
+
+The reroute, at five threads while the sign-off run used ten, ended its first pass after 38
+minutes with 16,453 violations, more than the ECO's own route had after its first pass, and was
+stopped there to leave the machine to the sign-off run. It gives no database.

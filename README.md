@@ -18,9 +18,12 @@ commit (`runs/cwe_top_egress_build.rst`): it routed to zero violations before it
 ECO (`make top-eco`, database `eco`) closed timing in the flow's final report (setup +8.2 ps at
 SS, hold +18.0 ps at SS and +1.0 ps at FF, extracted) but left 423 detailed-route violations in
 the densest part of the spine, so its DRC, LVS and routing cannot pass. A whole `signoff` run on
-that database was started with `--record` at commit `3a0e519`; its result is not in this
-commit. A reroute around the markers (`make top-eco-reroute`, variant `eco_route`) is being
-tried; sign-off does not read it.
+that database (`signoff run signoff/cwe_top.toml -j 10 --record`, started at commit `3a0e519`)
+had passed 21 checks when this commit was made: lock, size, structure, bench, design, crossings,
+coverage, equiv, gatesim, rtl, mutants, lvs, drc, placement, power, grid, ir, macros and routing,
+among them (its drc and routing checks do not judge the router's own 423 markers); the timing
+checks were still running. A reroute around the markers (`make top-eco-reroute`, variant
+`eco_route`) ended its first pass with 16,453 violations and was stopped.
 
 - The lane on the frozen outline (139.212 x 116.370 um) has SIGNOFF PASS (setup +87.6 ps at SS,
   hold +5.1 ps at FF), built at commit `4931010` (`runs/cwe_lane_route.rst`), and `signoff run
