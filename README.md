@@ -19,7 +19,7 @@ ECO (`make top-eco`, database `eco`) closed timing in the flow's final report (s
 SS, hold +18.0 ps at SS and +1.0 ps at FF, extracted) but left 423 detailed-route violations in
 the densest part of the spine, so its DRC, LVS and routing cannot pass. A whole `signoff` run on
 that database (`signoff run signoff/cwe_top.toml -j 10 --record`, started at commit `3a0e519`)
-had passed 21 checks when this commit was made: lock, size, structure, bench, design, crossings,
+had passed 19 checks when this commit was made: lock, size, structure, bench, design, crossings,
 coverage, equiv, gatesim, rtl, mutants, lvs, drc, placement, power, grid, ir, macros and routing,
 among them (its drc and routing checks do not judge the router's own 423 markers); the timing
 checks were still running. A reroute around the markers (`make top-eco-reroute`, variant
