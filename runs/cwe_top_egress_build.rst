@@ -125,3 +125,19 @@ marker (10,600 nets here), and routes again in a variant of its own (``eco_route
 The reroute, at five threads while the sign-off run used ten, ended its first pass after 38
 minutes with 16,453 violations, more than the ECO's own route had after its first pass, and was
 stopped there to leave the machine to the sign-off run. It gives no database.
+
+Sign-off run
+------------
+
+``signoff run signoff/cwe_top.toml -j 10 --record`` on the ``eco`` database, started at
+``3a0e519``. By 21:50 it had passed lock, size, structure, bench, design, crossings, coverage,
+equiv, gatesim, rtl, mutants, lvs, drc (2,722 s), placement, power, grid, ir, macros and routing
+(5,050 s); its drc and routing checks do not see the router's 423 markers. The timing reports it
+had written by then, read here before its verdict::
+
+  func SS setup +8.2 ps, hold +19.1 ps        func FF setup +210.3 ps, hold +1.0 ps
+  func TT setup +154.0 ps, hold +7.7 ps        shift SS/FF hold +18.8 / +1.0 ps
+  max slew, every corner and mode: worst _27167_/C, 272.9 ps at SS against 320 (MET)
+
+Its verdict and the clocks, electrical and slack checks were not out when this record was
+written.

@@ -21,8 +21,11 @@ the densest part of the spine, so its DRC, LVS and routing cannot pass. A whole 
 that database (`signoff run signoff/cwe_top.toml -j 10 --record`, started at commit `3a0e519`)
 had passed 19 checks when this commit was made: lock, size, structure, bench, design, crossings,
 coverage, equiv, gatesim, rtl, mutants, lvs, drc, placement, power, grid, ir, macros and routing,
-among them (its drc and routing checks do not judge the router's own 423 markers); the timing
-checks were still running. A reroute around the markers (`make top-eco-reroute`, variant
+among them (its drc and routing checks do not judge the router's own 423 markers). Its timing
+checks were still running, but the timing reports that it had written (`build/signoff/cwe_top/timing`)
+read func setup +8.2 ps at SS, hold +1.0 ps at FF, and no slew miss at SS, TT or FF (worst
+272.9 ps at `_27167_/C` against 320): the crossing nets cleared the slew misses of the earlier
+layouts there, pending that run's verdict. A reroute around the markers (`make top-eco-reroute`, variant
 `eco_route`) ended its first pass with 16,453 violations and was stopped.
 
 - The lane on the frozen outline (139.212 x 116.370 um) has SIGNOFF PASS (setup +87.6 ps at SS,
