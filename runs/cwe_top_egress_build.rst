@@ -141,3 +141,13 @@ had written by then, read here before its verdict::
 
 Its verdict and the clocks, electrical and slack checks were not out when this record was
 written.
+
+The verdict::
+
+  FAIL  electrical   13 of 14 items passed, 7879 s
+        fail pending/*: nothing fails under the pending row cwe_top:electrical:*: remove the row
+  SIGNOFF FAIL cwe_top (not signed off): 28 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+Every other check passed, slack (42 items), clocks (13) and corners (11) among them. The slew row
+of ``signoff/pending`` is removed, since the layout has no slew miss left; no run has been made
+since.

@@ -12,18 +12,18 @@ cwe_lane,setup_slack_ns,0.08757
 cwe_lane,synth_cells,37141
 cwe_lane,timed_endpoints,22168
 cwe_lane,wire_length_um,267647
-cwe_top,bench_cycles_per_block,4671
-cwe_top,cell_area_um2,5552.81
+cwe_top,bench_cycles_per_block,4659
+cwe_top,cell_area_um2,5384.39
 cwe_top,core_area_um2,176218
 cwe_top,die_area_um2,178273
-cwe_top,excepted_endpoints,705
+cwe_top,excepted_endpoints,713
 cwe_top,exceptions,24
-cwe_top,hold_slack_ns,0.009256
-cwe_top,max_delays_ns,12.9033
+cwe_top,hold_slack_ns,0.000997
+cwe_top,max_delays_ns,12.9238
 cwe_top,multicycles,3
 cwe_top,period_ns,1.176
-cwe_top,power_mw,504.403
-cwe_top,setup_slack_ns,0.041667
-cwe_top,synth_cells,21301
-cwe_top,timed_endpoints,28390
-cwe_top,wire_length_um,633184
+cwe_top,power_mw,504.15
+cwe_top,setup_slack_ns,0.008198
+cwe_top,synth_cells,21980
+cwe_top,timed_endpoints,28850
+cwe_top,wire_length_um,630113

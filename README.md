@@ -16,16 +16,15 @@ RTL changed at commit `ade11aa` (the egress, below), so every earlier layout of 
 sign-off runs stand for the RTL before it. The top was laid out again from synthesis at that
 commit (`runs/cwe_top_egress_build.rst`): it routed to zero violations before its ECO, and the
 ECO (`make top-eco`, database `eco`) closed timing in the flow's final report (setup +8.2 ps at
-SS, hold +18.0 ps at SS and +1.0 ps at FF, extracted) but left 423 detailed-route violations in
-the densest part of the spine, so its DRC, LVS and routing cannot pass. A whole `signoff` run on
+SS, hold +18.0 ps at SS and +1.0 ps at FF, extracted) but left 423 of the router's own markers in
+the densest part of the spine, which sign-off's drc, lvs and routing checks do not see. A whole `signoff` run on
 that database (`signoff run signoff/cwe_top.toml -j 10 --record`, started at commit `3a0e519`)
-had passed 19 checks when this commit was made: lock, size, structure, bench, design, crossings,
-coverage, equiv, gatesim, rtl, mutants, lvs, drc, placement, power, grid, ir, macros and routing,
-among them (its drc and routing checks do not judge the router's own 423 markers). Its timing
-checks were still running, but the timing reports that it had written (`build/signoff/cwe_top/timing`)
-read func setup +8.2 ps at SS, hold +1.0 ps at FF, and no slew miss at SS, TT or FF (worst
-272.9 ps at `_27167_/C` against 320): the crossing nets cleared the slew misses of the earlier
-layouts there, pending that run's verdict. A reroute around the markers (`make top-eco-reroute`, variant
+ended SIGNOFF FAIL with 28 checks passed and one failed, electrical, and that only
+because its pending row for slew had nothing left to cover: the new layout has no slew miss at
+any corner (worst 272.9 ps at `_27167_/C` against 320), so the row is removed. Timing passes in
+both modes at SS, TT and FF (func setup +8.2 ps at SS, hold +1.0 ps at FF), as do clocks, ir,
+drc, lvs and routing (whose checks do not see the router's own 423 markers). That run is not a
+pass, and no run has been made since the row was removed. A reroute around the markers (`make top-eco-reroute`, variant
 `eco_route`) ended its first pass with 16,453 violations and was stopped.
 
 - The lane on the frozen outline (139.212 x 116.370 um) has SIGNOFF PASS (setup +87.6 ps at SS,
@@ -108,13 +107,10 @@ project's own checks, each seen failing on a bad input (`make check-faults`).
 
 Open, each with its row in `signoff/pending`:
 
-- the top's layout with the mended egress: its ECO left 423 detailed-route violations
-  (`runs/cwe_top_egress_build.rst`), so its drc, lvs and routing checks cannot pass until a
-  reroute or a new ECO pass clears them; its whole `signoff` run is not in this commit;
-- slew at the top: 9 pins at SS on the eco3 database of the RTL before `ade11aa`, after three
-  attempts (155, 36, 29 and 9 pins; `runs/cwe_top_closure.rst`); the fourth, the crossing nets,
-  read 5 pins on 2 non-crossing nets on the new layout's extraction before its ECO, and none on
-  the ECO's own estimate after its repair;
+- the 423 router markers that the top's ECO left in the spine (`runs/cwe_top_egress_build.rst`),
+  which sign-off's drc and routing checks pass; a reroute around them did not converge;
+- the top's SIGNOFF PASS: its recorded run failed only on the stale pending row for slew, now
+  removed; a whole run on the same database has to be made again;
 - release 1.0, which waits for the top's sign-off;
 - `make signoff` from a clean checkout in one go has not run; its stages and checks ran one by one.
 
