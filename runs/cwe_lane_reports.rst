@@ -5,6 +5,11 @@ cwe_lane, hand-off reports
 (the database that ``signoff run signoff/cwe_lane.toml --record`` signed, runs/signoff.csv), run
 at commit ``263d204``. The reports themselves are in ``build/reports/cwe_lane``; these are excerpts.
 
+``make handoff-lane reports-lane HANDOFF_THREADS=2`` ran again at commit ``d2eb29d`` on the lane
+rebuilt from a clean checkout at ``ade11aa`` (``make lane-final lane-views NUM_CORES=8``, unchanged
+RTL). Its timing and IR figures equal those below to the last digit, and its views passed the same
+checks.
+
 Worst slack of each mode and corner (ps, ``timing_MODE_CORNER.txt``, flow extraction, one corner a
 session):
 

@@ -151,3 +151,23 @@ The verdict::
 Every other check passed, slack (42 items), clocks (13) and corners (11) among them. The slew row
 of ``signoff/pending`` is removed, since the layout has no slew miss left; no run has been made
 since.
+
+Flat timing and hand-off
+------------------------
+
+``make check-flat-timing`` (``scripts/flat_timing.sh func shift`` on the ``eco`` database and
+the lane's rebuilt database), run at ``d2eb29d`` once ``make top-signed-netlist`` had written the
+netlist and parasitics that the ``eco`` folder lacked, exit 0::
+
+  flat_timing: reference core_clk u_egress.g_lane[0].u_lane.hold_data[96]$_DFF_P_/CLK
+  flat_timing: mean core_clk slow 571.598
+  flat_timing: ok func setup slow worst slack 8.2 ps
+  flat_timing: ok func hold slow worst slack 19.1 ps
+  flat_timing: ok func hold fast worst slack 0.3 ps
+  flat_timing: ok shift setup slow worst slack 4334.6 ps
+  flat_timing: ok shift hold slow worst slack 18.8 ps
+  flat_timing: ok shift hold fast worst slack 8.5 ps
+
+Flat, hold at FF reads 0.7 ps worse than the top's own timing on the lane views (1.0 ps), and
+the margin left is 0.3 ps. The hand-off views and reports of both levels were built from these
+databases (``runs/cwe_top_reports.rst``, ``runs/cwe_lane_reports.rst``).

@@ -1,20 +1,19 @@
 cwe_top, hand-off reports
 =========================
 
-``make handoff-top`` and ``make reports-top NUM_CORES=2`` on the top's routed database of the ECO's
-third pass (``build/top_back/results/asap7/cwe_top/eco3``, ``make top-eco-3`` at ``3b9c16e``),
-run at commit ``9a3dfa1``. The same targets ran before on the second pass's database (at
-``2ddf197``, with the hand-off check fix that ``86e701a`` carries); its figures are given where
-they differ. The reports themselves
-are in ``build/reports/cwe_top``; these are excerpts. The handed-off views passed make's checks
-of the abstract against the pin order file and of each timing view (``check_lef.tcl``: every pin
-on its edge and layer in file order; ``check_liberty.tcl`` at SS, TT and FF: 197 inputs and 179
-outputs timed, 5 untimed). The first run stopped as intended on its own stand-alone SDC check,
-which matched the word ``mean_clock_arrival`` in the file's generated header; it now reads the
-constraint lines only.
+``make handoff-top reports-top HANDOFF_THREADS=2`` on the top's signed database, the ECO's first
+pass on the layout of the mended egress (``build/top_back/results/asap7/cwe_top/eco``, ``make
+top-eco`` at ``3a0e519``), run at commit ``d2eb29d`` with ``flow/top/write_netlist.tcl`` added.
+That folder held no ``6_final.v`` or ``6_final.spef``, although the log of its final report shows
+the extraction, so ``make top-signed-netlist`` wrote both again from ``6_final.odb`` with the
+final report's own commands first. The reports themselves are in ``build/reports/cwe_top``; these
+are excerpts. The handed-off views passed make's checks of the abstract against the pin order
+file and of each timing view (``check_lef.tcl``: every pin on its edge and layer in file order;
+``check_liberty.tcl`` at SS, TT and FF: 197 inputs and 179 outputs timed, 5 untimed).
 
 Worst slack of each mode and corner (ps, ``timing_MODE_CORNER.txt``, the flow's extraction, one
-corner a session):
+corner a session). The figures of the earlier layout (``eco3`` database of ``3b9c16e``, RTL before
+``ade11aa``) are in brackets.
 
 .. list-table::
    :header-rows: 1
@@ -25,64 +24,64 @@ corner a session):
      - hold WNS
    * - func
      - slow
-     - 41.7 (eco2: 6.8)
-     - 22.0
+     - 8.2 (41.7)
+     - 19.1 (22.0)
    * - func
      - typical
-     - 157.0
-     - 16.1
+     - 154.0 (157.0)
+     - 7.7 (16.1)
    * - func
      - fast
-     - 204.4
-     - 9.3
+     - 210.3 (204.4)
+     - 1.0 (9.3)
    * - shift
      - slow
-     - 4340.4
-     - 30.7
+     - 4334.2 (4340.4)
+     - 18.8 (30.7)
    * - shift
      - typical
-     - 4474.6
-     - 17.4
+     - 4484.3 (4474.6)
+     - 16.8 (17.4)
    * - shift
      - fast
-     - 4547.6
-     - 9.5
+     - 4564.1 (4547.6)
+     - 9.5 (9.5)
 
-On eco2 these reports timed setup at SS 0.5 ps better than the flow's final report (6.8 against
-6.3 ps); on eco3 both read 41.7 ps. On eco2 the worst output path had 72.9 ps in hand
-(``egress_valid``, func, SS).
+These equal sign-off's timing reports on the same database. The worst setup path at SS runs from
+``u_egress.u_port.port_valid`` to ``u_egress.u_format.stage1_held[54]``; the worst hold path at
+FF from ``u_egress.g_lane[0].u_lane.hold_data[9]`` to ``hold_data[35]`` of the same lane. The
+worst output path has 126.7 ps in hand (``egress_valid`` from the core reset synchroniser, func,
+SS).
 
 Port budget reference and clock insertion at SS, mode func (``timing_func_slow.txt``)::
 
-  core_clk    510.5 to   592.2 at u_egress.g_lane[0].u_lane.hold_data[10]$_DFF_P_/CLK
-  ring_clk    598.0 to   677.6 at u_ring_node.u_frame.ring_out_data[7]$_DFF_P_/CLK
+  core_clk    531.0 to   612.6 at u_egress.g_lane[3].u_lane.hold_data[43]$_DFF_P_/CLK
+  ring_clk    597.8 to   677.3 at u_ring_node.u_frame.mode[0]$_DFF_P_/CLK
 
   Clock core_clk
   rise -> rise
       min     max
-    478.1         network latency scan_lockup_15_core_lane/CLK
-            400.5 network latency g_lane[6].u_lane/core_clk
+    500.0         network latency u_egress.u_port.g_entry[1].value[121]$_DFF_P_/CLK
+            431.8 network latency g_lane[6].u_lane/core_clk
       0.0   228.5 internal clock latency
   ---------------
-    478.1   628.9 latency
-            150.9 skew
+    500.0   660.3 latency
+            160.3 skew
 
-The late end is a lane's internal insertion (228.5 ps from its view) on top of 400.5 ps at its
-pin. Rising insertion is 367.7 to 487.8 ps at TT and 304.3 to 407.2 ps at FF.
+The late end is a lane's internal insertion (228.5 ps from its view) on top of 431.8 ps at its
+pin. Rising insertion is 384.6 to 512.0 ps at TT and 319.4 to 427.6 ps at FF.
 
 Static IR drop at TT (``ir.txt``, the project's estimate with OpenROAD's ``analyze_power_grid``;
 sign-off's ``ir`` check judges the drop)::
 
   rail  worst (mV)  worst (%)  average (mV)  power (mW)  worst instance terminal
-  VDD        15.90       2.27          2.26       521.0  _32642_ at (398.304, 155.250) um, 15.86 mV, over the limit
-  VSS        14.80       2.12          1.96       521.0  _32642_ at (398.304, 155.520) um, 14.84 mV, over the limit
+  VDD        12.80       1.82          2.25       519.0  g_lane[7].u_lane at (529.206, 61.917) um, 12.76 mV, within the limit
+  VSS        12.20       1.74          1.94       519.0  g_lane[4].u_lane at (75.606, 64.233) um, 12.21 mV, within the limit
 
-The estimate reads both rails over the 2.0% limit at one spot of the spine, the egress format's
-CRC logic (``_32642_`` drives ``u_egress.u_format.high_crc[2]``), which the estimate drives at an
-input toggle rate of 0.1 on every cell, 521.0 mW in all (520.0 mW and 2.26% on eco2). Sign-off's
-``ir`` check, with the workload's activity (504.4 mW), reads 1.82% VDD and 1.70% VSS on the first
-and second ECO passes' databases, worst inside lanes 7 and 4. The estimate's spot is not in sign-off's figures; which of the two
-activities is nearer the CRC logic's has not been read.
+The estimate drives every cell at an input toggle rate of 0.1 (519.0 mW in all). On the earlier
+layout it read 2.27% VDD at one spot of the egress format's CRC logic in the spine; on this one the
+worst spots lie inside lanes 7 and 4, where sign-off's ``ir`` check also found them on the earlier
+layout.
 
 .. image:: cwe_top_ir_VDD.png
 

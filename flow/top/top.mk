@@ -148,6 +148,13 @@ top-eco-3:
 	$(call top_eco_pass,eco3,$(TOP_ECO2_RESULTS),0,$(TOP_ECO2_SETUP_MARGIN),45,1)
 top-eco: top-eco-1
 
+# The signed database's netlist and parasitics, where its final report did not leave them (the
+# flat timing check and the hand-off read them)
+.PHONY: top-signed-netlist
+top-signed-netlist:
+	$(TOP_FLOW) FLOW_VARIANT=$(notdir $(TOP_SIGNED_RESULTS)) run RUN_SCRIPT=$(CURDIR)/flow/top/write_netlist.tcl \
+	  RUN_LOG_NAME_STEM=6_netlist
+
 # Reroute of the first pass's database around the markers that its detailed route left (eco_route),
 # for a pass that ends with violations: every wire on a cell within TOP_REROUTE_REACH um of a
 # marker goes, and the router picks those cells' access anew (eco_reroute.tcl)
