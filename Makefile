@@ -1,6 +1,10 @@
 # Cardoon-CWE build
 
 NUM_CORES ?= 4
+# The layout stages repeat exactly only at a fixed thread count, so each level keeps the count at
+# which its signed database was built
+LANE_NUM_CORES ?= 8
+TOP_NUM_CORES ?= 12
 FLOW_HOME ?= /opt/orfs/flow
 export TMPDIR = /tmp
 
@@ -36,7 +40,7 @@ LANE_LOGS := $(LANE_WORK)/logs/asap7/cwe_lane/base
 LANE_FLOW = $(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/lane/config.mk \
   WORK_HOME=$(LANE_WORK) \
-  NUM_CORES=$(NUM_CORES) \
+  NUM_CORES=$(LANE_NUM_CORES) \
   DONT_USE_CELLS="$(ASAP7_DONT_USE)"
 
 # The flow's own rules do not know the hooks, so a hook newer than its stage's database removes
