@@ -198,11 +198,17 @@ foreach {name value key} [list spine $spine TOP_SPINE_HEIGHT "north strip" $stri
     [format "%s %.3f um high, set to %s" $name $value [dict get $settings $key]]
 }
 
-# Plain channels: no logic cell in them
+# Plain channels: no logic cell in them. The clock trunk climbs the channel between each half's
+# two lane columns to the north strip, so its buffers there are the only cells allowed.
 set in_channels {}
+set trunk_cells 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+    continue
+  }
+  if {[regexp {^clock_tap_(gates_)?north_(west|east)} [$inst getName]]} {
+    incr trunk_cells
     continue
   }
   set box [$inst getBBox]
@@ -215,7 +221,7 @@ foreach inst [$block getInsts] {
   }
 }
 result [expr {[llength $in_channels] == 0}] \
-  "[llength $in_channels] logic cells in the channels[expr {[llength $in_channels] ? ": [lrange $in_channels 0 4]" : ""}]"
+  "[llength $in_channels] logic cells in the channels[expr {[llength $in_channels] ? ": [lrange $in_channels 0 4]" : ""}] (clock trunk buffers left out: $trunk_cells)"
 
 # Pins: each where the order file puts it, in file order along its edge
 set listed [dict create north {} west {}]

@@ -46,11 +46,12 @@ check-lane-floorplan:
 check-top-floorplan:
 	CHECK_ODB=$(CHECK_TOP_DB) $(OPENROAD_CHECK) scripts/check_top_floorplan.tcl
 
-# Two copies of the top's database, one with two north pins swapped and one with a lane moved
+# Copies of the top's database, one with two north pins swapped, one with a lane moved and one
+# with a logic cell in a channel
 TOP_FLOORPLAN_BAD := $(CHECK_BUILD)/top_floorplan_bad
 
 check-top-floorplan-bad:
-	for kind in pins lane; do \
+	for kind in pins lane channel; do \
 	  FAULT_KIND=$$kind CHECK_ODB=$(CHECK_TOP_DB) FAULT_ODB=$(TOP_FLOORPLAN_BAD)/$$kind.odb \
 	    $(OPENROAD_CHECK) scripts/top_floorplan_fault.tcl || exit 1; \
 	done
@@ -58,6 +59,8 @@ check-top-floorplan-bad:
 	  $(EXPECT_FAILURE) "FAIL north pins in file order, 2 out of place" $(OPENROAD_CHECK) scripts/check_top_floorplan.tcl
 	CHECK_ODB=$(TOP_FLOORPLAN_BAD)/lane.odb \
 	  $(EXPECT_FAILURE) "FAIL channels equal" $(OPENROAD_CHECK) scripts/check_top_floorplan.tcl
+	CHECK_ODB=$(TOP_FLOORPLAN_BAD)/channel.odb \
+	  $(EXPECT_FAILURE) "FAIL 1 logic cells in the channels" $(OPENROAD_CHECK) scripts/check_top_floorplan.tcl
 
 # No control output unknown once reset has acted
 check-fourstate:
