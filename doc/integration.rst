@@ -8,14 +8,10 @@ buffer manager along its north edge, which carries every ingress and egress pin,
 clocks, resets, register ring and test controls on the west edge. Signals use M1 to M7, and M8
 and M9 carry only the power grid, which is fed from bumps on M9.
 
-The block is not signed off yet: its last whole sign-off run, on the database of the ECO's third
-pass (``eco3``), passes every check but slew, with 9 pins over the limit at SS (Known limits,
-below). Every figure below names the run that made it, and those of the top come from the eco3
-database of the flow before commit ``235881f``. Since then the nets between the spine and the north
-strip cross the upper row of lanes as nets of their own up the channels
-(``flow/top/crossing_nets.tcl``), and the ECO's single first pass (``eco``) gives the database
-that sign-off and the hand-off read; the top rebuilt with that flow has no whole sign-off run
-and no hand-off views yet.
+Every figure below names the run that made it. Those of the top come from the database of its
+ECO pass (``eco``, ``make top-eco`` at commit ``3a0e519``) on the layout of the RTL of commit
+``ade11aa``, which sign-off and the hand-off read. Both levels have SIGNOFF PASS on their
+databases (the top's from a release run at commit ``53702a2``).
 
 Pins
 ----
@@ -101,8 +97,7 @@ The three clocks are asynchronous to each other. The port budgets (470 ps for in
 egress, 588 ps for ``core_rst_n``, 5 ns for the ring) count from the mean clock arrival at the
 block's own registers, not from the clock pin. The buffer manager's registers must therefore be
 clocked at that mean arrival, so the chip's clock tree must give them the block's insertion
-delay. Any difference comes off the budget of one side. The figures of the routed top (the
-ECO's second pass, ``eco2``; the third pass's reports read the same within 0.1 ps) are these:
+delay. Any difference comes off the budget of one side. The figures of the routed top are these:
 
 .. list-table::
    :header-rows: 1
@@ -113,31 +108,31 @@ ECO's second pass, ``eco2``; the third pass's reports read the same within 0.1 p
      - FF
      - run
    * - ``core_clk`` insertion at the top's registers and lane pins, rising (min to max)
-     - 478.0 to 628.9 ps
-     - 367.7 to 487.8 ps
-     - 304.3 to 407.2 ps
+     - 500.0 to 660.3 ps
+     - 384.6 to 512.0 ps
+     - 319.4 to 427.6 ps
      - ``make reports-top``, ``timing_func_CORNER.txt`` (run record "cwe_top, hand-off reports")
    * - port budget reference, ``core_clk`` (register that ``at_mean_arrival`` chooses)
-     - 592.1 ps at ``u_ingress.u_port.entry0[127]``
+     - 612.6 ps at ``u_egress.g_lane[3].u_lane.hold_data[43]``
      -
      -
      - the same report
    * - ``core_clk`` mean at the port registers, worst port register off it
-     - 551.1 ps, 26.9 ps
-     - 422.9 ps, 19.4 ps
-     - 350.6 ps, 16.2 ps
-     - SS from the ECO's reading of the eco2 database; TT and FF from sign-off's clocks check on
-       the first pass's database (run record "Whole sign-off run on the sixth ECO database")
+     - 571.8 ps, 24.3 ps
+     - 440.1 ps, 19.3 ps
+     - 365.6 ps, 18.0 ps
+     - sign-off's clocks check (run record "cwe_top, layout with the mended egress", Release
+       sign-off run)
    * - ``ring_clk`` insertion at its registers, rising
-     - 594.8 to 677.6 ps
+     - 595.4 to 679.3 ps
      -
      -
      - ``timing_func_slow.txt``
 
 The maximum includes a lane's own insertion from its view (228.5 ps at SS). The ring tree is
 lengthened at its root to match the core tree, because both run on ``scan_clk`` in shift; in
-shift the port registers lie within 85.2 ps of the ``scan_clk`` mean at SS, against a 500 ps bound
-(sign-off's clocks check on the first pass's database).
+shift the port registers lie within 66.4 ps of the ``scan_clk`` mean at SS, against a 500 ps bound
+(the same check).
 
 Resets
 ------
@@ -205,17 +200,15 @@ for each single-port and 2.5 mW for each two-port macro.
      - run
    * - lane
      - 1.0%
-     - 0.78%
-     - lane sign-off (commit ``fa3f8b3``)
+     - VDD 0.91%, VSS 0.80% (at a macro of way 0)
+     - lane sign-off on its rebuild at commit ``ade11aa`` (``make signoff-lane``)
    * - top
      - 2.0%
      - VDD 1.82% (inside lane 7), VSS 1.70% (inside lane 4)
-     - top whole sign-off run on the eco2 database (run record "Whole sign-off run on the eco2
-       database")
+     - top release sign-off run (run record "cwe_top, layout with the mended egress")
 
-The project's own estimate (``make reports-top``, every cell at a toggle rate of 0.1) reads 2.26%
-VDD and 2.08% VSS at one spot of the egress CRC logic in the spine; sign-off's check, with the
-workload's activity, does not find it (run record "cwe_top, hand-off reports").
+The project's own estimate (``make reports-top``, every cell at a toggle rate of 0.1) reads 1.82%
+VDD and 1.74% VSS at the same two lanes (run record "cwe_top, hand-off reports").
 
 Power
 -----
@@ -227,18 +220,19 @@ Power
      - power at TT
      - run
    * - one lane
-     - 61.4 mW, of which 48.2 mW in its macros
-     - lane sign-off on the lane testbench's workload (commit ``fa3f8b3``)
+     - 61.3 mW, of which 48.2 mW in its macros
+     - lane sign-off on the lane testbench's workload (rebuild at commit ``ade11aa``)
    * - whole block, eight lanes
-     - 504.4 mW
-     - top whole sign-off run on the top testbench's workload (eco2 database)
+     - 504.2 mW
+     - top release sign-off run on the top testbench's workload
    * - top's own logic
-     - about 12 mW
-     - the difference, with each lane at the 61.41 mW of its own run
+     - about 13.5 mW
+     - the difference, with each lane at the 61.34 mW of its own run, as sign-off counts it
 
 The workload sends 32 blocks of mixed data with the ingress always offered and the egress always
-ready, and the top takes 4,671 cycles a block in each lane (run record "Top-level throughput").
-At 504.4 mW that is about 0.35 uJ for each 4 KB block. The SRAM views of the kit are typical
+ready, and the top takes 4,659 cycles a block in each lane (top testbench at commit ``ade11aa``,
+run record "Egress: per-block state and the drain share").
+At 504.2 mW that is about 0.35 uJ for each 4 KB block. The SRAM views of the kit are typical
 only, so every figure that rests on them, power and IR drop included, is an estimate.
 
 Lane views
@@ -275,9 +269,10 @@ Hand-off views
 ``build/handoff/cwe_lane`` and ``build/handoff/cwe_top``, and ``make reports`` writes the timing and
 IR reports into ``build/reports``. ``handoff-lane``, ``handoff-top``, ``reports-lane`` and
 ``reports-top`` run one level alone. No target builds a database, and each stops at the first
-input that is missing, so the top's half waits for ``make top-eco``. At the top the databases are
-those of the ECO's pass (the ``eco`` variant), which sign-off also reads; the views and reports
-described below were built from the ``eco3`` database of the earlier flow.
+input that is missing, so the top's half waits for ``make top-eco``. At the top the database is
+that of the ECO's pass (the ``eco`` variant), which sign-off also reads. Where that pass's final
+report has not left the netlist and parasitics, ``make top-signed-netlist`` writes them from its
+database.
 
 .. list-table::
    :header-rows: 1
@@ -367,14 +362,14 @@ Each timing report comes from an OpenROAD session of its own with one corner loa
 ``analyze_power_grid``, set up as in the run record "cwe_top, static IR drop at the top" (Method),
 and sign-off's ``ir`` check judges the drop. Cells draw their TT power at an input toggle rate of
 0.1, each single-port macro 1.8 mW, each two-port macro 2.5 mW, and each lane at the top 61.41 mW
-(``HANDOFF_LANE_POWER_MW``, the lane's sign-off power). The lane is fed at its own M6 supply pins,
+(``HANDOFF_LANE_POWER_MW``, the lane's sign-off power on an earlier build; the lane's current
+sign-off reads 61.34 mW). The lane is fed at its own M6 supply pins,
 and the top at the bump points of ``[power] sources`` in its sign-off configuration. The top's
 report leaves out the drop inside the lanes, which the lane's report gives.
 
-Both targets have run on both levels: the lane's on its signed database (run record "cwe_lane,
-hand-off reports") and the top's on the eco2 and then the eco3 database (run record "cwe_top,
-hand-off reports"),
-whose views passed make's checks (rebuilt from the eco3 database at commit ``9a3dfa1``).
+Both targets have run on both levels at commit ``d2eb29d``, the lane's on its rebuilt database
+and the top's on the ``eco`` database (run records "cwe_lane, hand-off reports" and "cwe_top,
+hand-off reports"), and every view passed make's checks.
 
 Test
 ----
@@ -389,8 +384,7 @@ The chain map of each level (length and inversion of every chain) is written to
 Known limits
 ------------
 
-The pending list of the sign-off (``signoff/pending``) holds each open item with its figure.
-These concern the integrator:
+The sign-off's pending list is empty. These limits concern the integrator:
 
 .. list-table::
    :header-rows: 1
@@ -398,15 +392,16 @@ These concern the integrator:
    * - limit
      - figure
      - run
-   * - slew
-     - 9 pins over 320 ps at SS (up to 356.2 ps), none at TT or FF, at the far ends of about
-       125 um nets through the channels between the lane columns; no capacitance miss
-     - top whole sign-off run on the eco3 database
-   * - lane hold margin
-     - +5.1 ps at FF in the lane's own sign-off; flat across the hierarchy +2.9 ps at FF
-     - lane sign-off (commit ``4931010``), ``scripts/flat_timing.sh`` on the eco3 database
+   * - hold margin
+     - +1.0 ps at FF at the top, +5.1 ps at FF in the lane's own sign-off, and +0.3 ps at FF
+       flat across the hierarchy
+     - top release sign-off run, lane sign-off, ``make check-flat-timing`` on the ``eco``
+       database
+   * - setup margin
+     - +8.2 ps at SS, from the egress port's valid flag into the format stage
+     - top release sign-off run
    * - stand-alone SDCs
-     - hold the reference register and mean clock arrival of the eco3 database only
+     - hold the reference register and mean clock arrival of the ``eco`` database only
      - ``make handoff-top``
    * - SRAM views
      - typical only, so power and IR drop rest on estimates of the macros

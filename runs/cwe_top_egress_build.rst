@@ -171,3 +171,56 @@ netlist and parasitics that the ``eco`` folder lacked, exit 0::
 Flat, hold at FF reads 0.7 ps worse than the top's own timing on the lane views (1.0 ps), and
 the margin left is 0.3 ps. The hand-off views and reports of both levels were built from these
 databases (``runs/cwe_top_reports.rst``, ``runs/cwe_lane_reports.rst``).
+
+Release sign-off run
+--------------------
+
+With the pending list empty, ``signoff run signoff/cwe_top.toml --release -j 14`` ran whole on the
+same ``eco`` database at commit ``53702a2`` (a run with ``--record`` had been started first and
+was stopped after 55 minutes, since a release run judges the same checks and may not write the
+record; its figures equal the record that the earlier run wrote, which its ``record`` check
+confirms). It took 7,566 s and ended::
+
+  PASS  routing      6 of 6 items passed, 4990 s
+  PASS  electrical   13 of 13 items passed, 7407 s
+  PASS  slack        42 of 42 items passed, 7408 s
+  PASS  clocks       13 of 13 items passed, 7566 s
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF PASS cwe_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The items that bear on this layout's history::
+
+  routing  rules    0 violations             shorts  0 shorts         opens  0 of 30500 signal nets open
+  clocks   port_skew/func/SS/core_clk  0.0243 ns (at most 0.0588), mean 0.5718; 0 of 359 port registers over
+  clocks   port_skew/func/TT/core_clk  0.0193 ns, mean 0.4401      port_skew/func/FF/core_clk  0.0180 ns, mean 0.3656
+  clocks   slew/func/TT  43.4 ps (at most 60)                       port_skew/shift/SS/scan_clk 0.0664 ns (at most 0.5)
+  electrical slew/func/SS  0 pins over; worst _27167_/C 0.2729 ns (at most 0.32)
+  electrical capacitance/func/SS  0 pins over; worst _30700_/Y 16.19 fF (at most 23.04)
+  ir       drop/VDD 1.8229 % (at most 2) inside g_lane[7]      drop/VSS 1.7013 % inside g_lane[4]
+  power    total 504.2 mW on the run test=workload, mode func, corner TT
+
+The routing check runs the router's checker afresh on the written database and found no marker (its ``violations.txt`` is empty), so the 423 markers of the ECO's own detailed
+route are not in the written layout, and drc and lvs agree with that.
+
+The project's own checks (``make checks NUM_CORES=4``) on the same databases first failed the top
+floorplan check on the six buffers that the clock trunk fixes in the channels
+(``clock_tap_north_west``, ``clock_tap_north_west_1``, ``clock_tap_gates_north_west`` and the east
+ones), which the specification's clock plan puts there and which no placed database, on which the
+check had run so far, holds. The check now counts the trunk's channel buffers apart and fails on
+any other cell in a channel, and a new fault copy with one register moved into a channel fails as
+intended (``make check-top-floorplan-bad``, commit ``8a9c273``). At that commit every check of
+``make checks`` passes::
+
+  check-lane-floorplan   pass  check_floorplan: all passed
+  check-top-floorplan    pass  check_top_floorplan: all passed
+  check-scan             pass  scan_shift: ok, 16 chains, 8744 shift cycles
+  check-fourstate        pass  fourstate: ok cwe_lane, 413 cycles checked
+  check-latency          pass  latency: ok dictionary
+  check-slvt             pass  check_slvt: ok                 (top 9.3% SLVT, lane 8.4%)
+  check-flat-timing      pass  flat_timing: ok shift hold fast worst slack 8.5 ps
+  check-memory           pass  check_memory: ok .../cwe_top/eco/6_final.odb
+  check-bumps            pass  bumps: ... matches a die of 604.848 x 294.740 um (390 VDD, 390 VSS)
+
+Not run: ``make signoff`` in one go from a clean checkout. Its stages and checks ran one by one on
+these databases, built from the committed files of ``3a0e519`` (the flow has since gained only the
+reroute and netlist targets and the pinned thread counts, at which both databases were built).

@@ -348,3 +348,91 @@ uncertainty, hold at the worst of SS and FF; a dash means the stage did not meas
      - 0 route markers (56 min at 12 threads)
      - 4,700 (top cells placed); mean insertion 592 ps (tree), 641 ps (global route) at SS
      - ``cwe_top_crossings.rst``
+   * - lane rebuilt from a clean checkout at the egress mend
+     - lane
+     - ``ade11aa``
+     - sign-off (``make signoff-lane``, SIGNOFF PASS, 29 checks, not recorded), same figures as ``4931010``; hand-off again at ``d2eb29d``
+     - +0.0876
+     - 0
+     - +0.0051
+     - 0
+     - 0 judged
+     - 5,003.8 (cells), 16,200 (die)
+     - ``cwe_top_egress_build.rst``
+   * - top rebuilt from synthesis with the egress mend
+     - top
+     - ``ade11aa``
+     - routed and extracted; 5 slew pins before the ECO
+     - -0.0463 routed before the ECO; +0.0201 at global route; -0.1174 at placement
+     - -0.502 routed before the ECO
+     - -0.0453 at SS, -0.0185 at FF before the ECO (917 tree and 179 global route hold cells)
+     - 0 (15.11%)
+     - 0 route markers (65 min at 12 threads)
+     - 4,779 (top cells placed); mean insertion 598 ps (tree), 647 ps (global route) at SS
+     - ``cwe_top_egress_build.rst``
+   * - top ECO, first pass (``eco``)
+     - top
+     - ``3a0e519``
+     - routed, extracted, GDS; 152 port delay, 83 repair and 220 hold buffers
+     - +0.0082
+     - 0
+     - +0.0010 at FF, +0.0180 at SS
+     - 0 (no congestion reported)
+     - 423 markers in the router's own report
+     - 5,384.4 (top cells, sign-off)
+     - ``cwe_top_egress_build.rst``
+   * - top reroute around the markers (``eco_route``)
+     - top
+     - ``30ec287``
+     - stopped after the first pass of detailed route
+     - -
+     - -
+     - -
+     - -
+     - 16,453 after the first pass
+     - -
+     - ``cwe_top_egress_build.rst``
+   * - top whole sign-off on the ``eco`` database
+     - top
+     - ``3a0e519``
+     - SIGNOFF FAIL, 28 checks pass, electrical fails only on a stale pending row (recorded)
+     - +0.0082
+     - 0
+     - +0.0010
+     - -
+     - 0 (drc and routing pass)
+     - 5,384.4 (top cells)
+     - ``cwe_top_egress_build.rst``
+   * - flat timing and hand-off on the ``eco`` database
+     - both
+     - ``d2eb29d``
+     - ``make check-flat-timing``, ``make handoff reports``
+     - +0.0082 (flat)
+     - 0
+     - +0.0003 at FF (flat)
+     - -
+     - -
+     - -
+     - ``cwe_top_egress_build.rst``, ``cwe_top_reports.rst``
+   * - top release sign-off on the ``eco`` database
+     - top
+     - ``53702a2``
+     - SIGNOFF PASS with ``--release``, 30 checks
+     - +0.0082
+     - 0
+     - +0.0010
+     - -
+     - 0 (drc, lvs and routing pass; no router marker)
+     - 5,384.4 (top cells)
+     - ``cwe_top_egress_build.rst``
+   * - project checks on both signed databases
+     - both
+     - ``8a9c273``
+     - ``make checks``, all 9 pass (top floorplan check mended for the clock trunk's channel buffers)
+     - +0.0082 (flat)
+     - 0
+     - +0.0003 at FF (flat)
+     - -
+     - -
+     - top 9.3% SLVT
+     - ``cwe_top_egress_build.rst``

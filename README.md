@@ -11,45 +11,31 @@ as a top level (`cwe_top`) that places a hardened lane partition (`cwe_lane`, 8 
 
 ![Placed top level: eight lanes in two rows of four, the spine between them with the top's cells, the north strip with the port registers, and the pins](runs/cwe_top_place.png)
 
-**Status: the lane is signed off; the top is not. Release 1.0 has not been made.** The top's
-RTL changed at commit `ade11aa` (the egress, below), so every earlier layout of the top and its
-sign-off runs stand for the RTL before it. The top was laid out again from synthesis at that
-commit (`runs/cwe_top_egress_build.rst`): it routed to zero violations before its ECO, and the
-ECO (`make top-eco`, database `eco`) closed timing in the flow's final report (setup +8.2 ps at
-SS, hold +18.0 ps at SS and +1.0 ps at FF, extracted) but left 423 of the router's own markers in
-the densest part of the spine, which sign-off's drc, lvs and routing checks do not see. A whole `signoff` run on
-that database (`signoff run signoff/cwe_top.toml -j 10 --record`, started at commit `3a0e519`)
-ended SIGNOFF FAIL with 28 checks passed and one failed, electrical, and that only
-because its pending row for slew had nothing left to cover: the new layout has no slew miss at
-any corner (worst 272.9 ps at `_27167_/C` against 320), so the row is removed. Timing passes in
-both modes at SS, TT and FF (func setup +8.2 ps at SS, hold +1.0 ps at FF), as do clocks, ir,
-drc, lvs and routing (whose checks do not see the router's own 423 markers). That run is not a
-pass, and no run has been made since the row was removed. A reroute around the markers (`make top-eco-reroute`, variant
-`eco_route`) ended its first pass with 16,453 violations and was stopped.
+**Status: both levels have SIGNOFF PASS, and the project's own checks pass on the same
+databases. Release 1.0 has not been marked, because `make signoff` has not yet run in one go from a
+clean checkout.** The top, laid out again from synthesis after
+its RTL changed at commit `ade11aa` (the egress, below) and repaired by its ECO (`make top-eco`,
+database `eco`, run at commit `3a0e519`), has SIGNOFF PASS from `signoff run
+signoff/cwe_top.toml --release` on that database (30 checks, run at commit `53702a2`,
+`runs/cwe_top_egress_build.rst`, Release sign-off run). `make checks` passes every project check
+on both databases (commit `8a9c273`).
 
 - The lane on the frozen outline (139.212 x 116.370 um) has SIGNOFF PASS (setup +87.6 ps at SS,
   hold +5.1 ps at FF), built at commit `4931010` (`runs/cwe_lane_route.rst`), and `signoff run
   signoff/cwe_lane.toml --release` on that build passes too (29 checks, run at commit `2ddf197`).
   Its RTL has not changed since. Rebuilt from a clean checkout at `ade11aa` (`make lane-final
-  lane-views NUM_CORES=8`), it repeats that build, and `make signoff-lane NUM_CORES=3` on it gives
-  SIGNOFF PASS again (29 checks, setup +87.6 ps, hold +5.1 ps, 61.3 mW). The top uses its views;
-  its hand-off views and reports are built from that database (`runs/cwe_lane_reports.rst`).
-- The top's last whole `signoff` run (`signoff run signoff/cwe_top.toml -j 14 --record`, on the
-  `eco3` database of `make top-eco-3` at commit `3b9c16e`, configuration of `9a3dfa1`, RTL before
-  `ade11aa`; record "Whole sign-off run on the eco3 database" in `runs/cwe_top_closure.rst`):
-  SIGNOFF OPEN, 28 checks pass, among them drc, lvs, routing, ir (1.82% VDD, 1.70% VSS), rtl,
-  equiv, gatesim, clocks and every timing item of both modes at SS, TT and FF (setup +41.7 ps at
-  SS, hold +9.3 ps at FF). Open: slew, 9 pins over 320 ps at SS (up to 356.2 ps).
-- Every slew miss of those runs sat at the far end of a net of about 125 um between the spine
-  and the north strip, across the upper row of lanes, which has no cell row for a repeater. Since
-  commit `235881f` (form of `ea34b4a`) each such crossing is a net of its own before the
-  placement's repair, up a channel from a `BUFx12f` at one mouth to a buffer at the other, on M4
-  to M7 (`flow/top/crossing_nets.tcl`); the build with it at `ea34b4a` read 2 slew pins at SS
-  before its ECO (`runs/cwe_top_crossings.rst`). Its ECO stopped in the setup repair's
-  incremental global route with GRT-0232 on a route without overflow; the ECO now allows
-  congestion there and reports any that is left (`flow/top/eco.tcl`).
-- The function checks of the top at `ade11aa` pass: bench 17 of 17 items, coverage 99.77% of
-  lines and 99.49% of branches, mutants 29 of 30 and 18 of 20 (`runs/mutants.rst`).
+  lane-views`, 8 threads), it repeats that build, and `make signoff-lane NUM_CORES=3` on it gives
+  SIGNOFF PASS again (29 checks, setup +87.6 ps, hold +5.1 ps, 61.3 mW). The top uses its views.
+- The top's layout record is `runs/cwe_top_egress_build.rst`. The build routed to zero
+  violations before its ECO. The ECO's own detailed route reported 423 markers in the densest
+  rows of the spine, but sign-off's routing check, which runs the router's checker afresh on the
+  written database, finds none, and drc and lvs pass. A reroute around the markers
+  (`make top-eco-reroute`, variant `eco_route`, not read by sign-off) ended its first pass with
+  16,453 violations and was stopped.
+- Flat timing of both levels on these databases passes (`make check-flat-timing`): func setup
+  +8.2 ps at SS, hold +19.1 ps at SS and +0.3 ps at FF; shift hold +18.8 / +8.5 ps.
+- The hand-off views and reports of both levels were built from these databases at commit
+  `d2eb29d` (`runs/cwe_top_reports.rst`, `runs/cwe_lane_reports.rst`).
 
 RTL freeze: the RTL is frozen at commit `3871b35`. From there on an RTL change needs a reason from
 a report, a review or a failing test, given in its commit. Since then the lane's assertions
@@ -64,29 +50,29 @@ block with the next block's length and tag and lanes took up to 5,224 cycles a b
 Targets and results
 -------------------
 
-The lane's figures come from its `signoff` run on the build of commit `4931010`; the top's from
-its whole `signoff` run on the `eco3` database (above), of the RTL before `ade11aa`, unless the
-row names another run. Both runs' figures are in `runs/signoff.csv`.
+The lane's figures come from its `signoff` run on the build of commit `4931010`, the top's from
+its whole `signoff --release` run on the `eco` database (commit `53702a2`), unless the row names
+another run. The recorded figures of both are in `runs/signoff.csv`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 850 MHz at SS, 5% OCV, 35/8 ps uncertainty | lane: setup +87.6 ps at SS, hold +5.1 ps at FF; top: setup +41.7 ps at SS (`u_egress.g_lane[2].u_lane.hold_valid` to `u_egress.u_format.stage1_data[96]`), hold +9.3 ps at FF | `signoff` (lane SIGNOFF PASS; top all timing items pass) |
-| flat timing | both levels flat, SS and FF, both modes | func setup +41.7 ps, func hold +22.0 ps at SS and +2.9 ps at FF, shift hold +30.7 / +6.3 ps | `scripts/flat_timing.sh` on the eco3 database (`runs/cwe_top_closure.rst`) |
-| clock insertion, port skew | 600 ps at SS, allowed to rise by 50; port registers within 5% of the period of the mean | mean at the port registers 551.3 ps at SS, 423.1 ps at TT, 350.8 ps at FF; worst port register 26.8 ps (SS), 19.4 ps (TT), 16.1 ps (FF) off it; clock slew 56.4 ps at TT (at most 60) | `signoff` clocks check |
-| slew, capacitance | 320 ps, no capacitance miss | 9 pins over at SS (up to 356.2 ps), none at TT or FF; no capacitance miss (29 / 8 / 3 pins on eco2) | `signoff` electrical check: **open** |
-| hold repair | (cell count) | 816 hold cells after the tree, 159 more at global route, 86 in the ECO's first pass, 14 in its second and 3 in its third | `runs/cwe_top_closure.rst` |
-| I/O budgets | 470 ps ingress and egress, 5 ns ring | met in both modes; on eco2 the worst output path, `egress_valid`, had +72.9 ps at SS | `signoff`, `make reports-top` |
-| routing, DRC, LVS | zero violations, clean | top: detailed route 0 violations; drc, lvs and routing pass | `signoff` |
+| core clock | 850 MHz at SS, 5% OCV, 35/8 ps uncertainty | lane: setup +87.6 ps at SS, hold +5.1 ps at FF; top: setup +8.2 ps at SS (`u_egress.u_port.port_valid` to `u_egress.u_format.stage1_held[54]`), hold +1.0 ps at FF | `signoff` slack check, both levels |
+| flat timing | both levels flat, SS and FF, both modes | func setup +8.2 ps, func hold +19.1 ps at SS and +0.3 ps at FF, shift hold +18.8 / +8.5 ps | `make check-flat-timing` on the `eco` database (`runs/cwe_top_egress_build.rst`) |
+| clock insertion, port skew | 600 ps at SS, allowed to rise by 50; port registers within 5% of the period of the mean | mean at the port registers 571.8 ps at SS, 440.1 ps at TT, 365.6 ps at FF; worst port register 24.3 ps (SS), 19.3 ps (TT), 18.0 ps (FF) off it; clock slew 43.4 ps at TT (at most 60) | `signoff` clocks check |
+| slew, capacitance | 320 ps, no capacitance miss | no pin over at any corner (worst 272.9 ps at SS, at `_27167_/C`); no capacitance miss (worst 16.2 fF of 23.0) | `signoff` electrical check |
+| hold repair | (cell count) | 917 hold cells after the tree, 179 more at global route, 220 in the ECO | `runs/cwe_top_egress_build.rst` |
+| I/O budgets | 470 ps ingress and egress, 5 ns ring | met in both modes; the worst output path, `egress_valid`, has +126.7 ps at SS | `signoff` slack check, `make reports-top` |
+| routing, DRC, LVS | zero violations, clean | top: drc, lvs and routing pass (the router's checker run afresh finds no marker); wire 630,113 um | `signoff` |
 | throughput | at most 4,700 cycles per block | 4,659 (worst of workload 4,659, alternating 4,659, random 4,636, dictionary 4,378); longest time of one lane's block in the alternating run 4,659 | top testbench at `ade11aa`, `runs/egress_blocks.rst` |
 | hash to compare | at most 6 cycles | 5 for every position | `make check-latency` |
-| SLVT share | at most 28% per level | lane 8.4% (build of `96b3302`); top 10.6% placed | `make check-slvt`, top placement report |
+| SLVT share | at most 28% per level | lane 8.4%; top 9.3% | `make check-slvt` on the signed databases |
 | lane outline | about 1:1.2, 52% start | 139.212 x 116.370 um (1.2 wide to 1 high), 52.16% start | `make check-lane-floorplan` |
 | top outline | about 2:1, channels at most 12 um | 604.848 x 294.740 um (2.05:1), channels 11.988 um | `make check-top-floorplan` |
 | memory | no `fakeram_256x64` | none at either level | `make check-memory` |
 | cells | about 224,000 and 80 macros | 318,429 synthesized (8 x 37,141 + 21,301) and 80 macros, a corrected estimate with its reason in the specification (Levels, Size) | `signoff` size check, `runs/sizing.rst` |
 | scan | full scan, every chain flushed | lane 2 chains of 2,504 and 2,505 flops; top 16 chains with their tails, flushed on the rebuild's placement | `make check-scan` |
-| IR drop | 1.0% lane, 2.0% top | lane 0.91% VDD, 0.80% VSS (build of `96b3302`); top 1.82% VDD, 1.70% VSS (390 bump points a rail) | `signoff` ir check |
-| power | activity of the workload | lane 61.3 mW, top 504.4 mW with its lanes, at TT | `signoff` power check |
+| IR drop | 1.0% lane, 2.0% top | lane 0.91% VDD, 0.80% VSS; top 1.82% VDD, 1.70% VSS (390 bump points a rail, worst inside lanes 7 and 4) | `signoff` ir check |
+| power | activity of the workload | lane 61.3 mW, top 504.2 mW with its lanes, at TT | `signoff` power check |
 | RTL comparison | every register paired and equal | top: `rtl` (7 of 7) and `equiv` (6 of 6) pass | `signoff` |
 | mutants, coverage | 26/30 and 14/20 caught, 90% lines and branches | lane 28/30, 16/20, 99.7%/99.7%; top 29/30, 18/20, 99.8%/99.5% | `runs/mutants.rst`, `signoff` coverage and mutants checks |
 
@@ -98,32 +84,31 @@ clocking plan, the reference model, the RTL of both levels (frozen), both self-c
 testbenches with their runs (the top's `framing` run checks blocks whose framing disagrees with
 `ingress_first`), coverage and mutants in CI, the constraints of both modes, the lane from RTL to
 GDS with SIGNOFF PASS and a passing release run, the egress mend with its tests (commit
-`ade11aa`), the top's clock tree, setup, hold, routing, DRC, LVS, IR drop, RTL comparison and
-flat timing on the eco3 database of the RTL before it, the supply bump list generated
-from the bump pattern (`signoff/bumps.py`, `make check-bumps`), the hand-off views and reports of
-both levels by make (the top's from the eco3 database of the earlier flow,
-`runs/cwe_top_reports.rst`; not yet from the rebuild), and the
-project's own checks, each seen failing on a bad input (`make check-faults`).
+`ade11aa`), the top from RTL to GDS on that RTL with SIGNOFF PASS in a release run, flat timing
+across both levels, the supply bump list generated from the bump pattern (`signoff/bumps.py`,
+`make check-bumps`), the hand-off views and reports of both levels by make from the signed
+databases (`runs/cwe_top_reports.rst`, `runs/cwe_lane_reports.rst`), and the project's own
+checks, which pass on those databases and each fail on a bad input (`make check-faults`; the top
+floorplan check's faults ran again at `8a9c273`). `signoff/pending` is empty.
 
-Open, each with its row in `signoff/pending`:
+Open:
 
-- the 423 router markers that the top's ECO left in the spine (`runs/cwe_top_egress_build.rst`),
-  which sign-off's drc and routing checks pass; a reroute around them did not converge;
-- the top's SIGNOFF PASS: its recorded run failed only on the stale pending row for slew, now
-  removed; a whole run on the same database has to be made again;
-- release 1.0, which waits for the top's sign-off;
-- `make signoff` from a clean checkout in one go has not run; its stages and checks ran one by one.
+- `make signoff` in one go from a clean checkout has not run. Its stages and checks ran one by one
+  on the databases above, which were built from the committed files of `3a0e519`; the flow has
+  since gained only the reroute and netlist targets and the pinned thread counts. It takes about
+  seven hours (lane 45 minutes, top with its ECO about three hours, sign-off of both levels about
+  two and a half).
+- Release 1.0, which waits for that run.
 
 Known weaknesses: the limits of the egress checks listed in `runs/egress_blocks.rst` (the
 4,120-cycle first beat never occurs, and the rule that a lane is not granted in the cycle after
-its block's last beat is seen only in the two-block stall); `u_egress.g_lane[1].u_lane.hold_clk` gates 147 registers that placement
-spreads over the spine, so its branch runs late and most hold repair is there; nine mutant
-survivors have no test that can reach them (`runs/mutants.rst`); the lane's hold slack of 5.1 ps
-at FF lies within the 4 to 6 ps by which flat timing reads a block's hold worse (the flat check
-passes at +2.9 ps); 15 nets that stopped `repair_design` with RSZ-0074 in the ECO's second pass
-(10 in the third) keep their routed wires without its repair (sign-off judges them as any other); the project's IR
-estimate in `make reports-top` reads 2.27% VDD at one spot of the egress CRC logic with every cell
-at a toggle rate of 0.1, where sign-off, with the workload's activity, reads 1.82%.
+its block's last beat is seen only in the two-block stall); the ECO's own detailed route ended
+with 423 markers in the densest rows of the spine, which a fresh run of the router's checker does
+not find in the written database, so the router's last report of that pass cannot be read as
+its result; hold at FF has 1.0 ps in hand at the top and 0.3 ps flat across both levels, so the
+lane's hold margin (+5.1 ps alone) is nearly used up across the hierarchy; setup at SS has 8.2 ps
+in hand, on the egress port's valid flag into the format stage; nine mutant survivors have no
+test that can reach them (`runs/mutants.rst`).
 
 Building and testing
 --------------------
@@ -137,10 +122,14 @@ KLayout. `build/` holds every generated file.
 | `.ci/run` (calls `make ci`) | the test command: both levels' benches, coverage and mutants; the lane's flow through global placement with its floorplan check and early sign-off; the top's netlist with its early sign-off; four-state, latency, SLVT and bump list checks |
 | `make lane-final lane-views` | the lane to GDS, and its views for the top |
 | `make top-final` | the top to GDS, on the lane's views |
-| `make top-eco` | scripted repair on the routed top (`eco`), rerouting only the nets that it changes, written with its final report and GDS; its database is the one that sign-off, the checks and the hand-off read. `top-eco-2` and `top-eco-3` run a further pass from the one before, for a build whose first pass leaves misses (they last ran at commit `3b9c16e`, on the layout of the RTL before `ade11aa`); `make top-eco-reroute` reroutes the first pass's database around the markers that its route left (variant `eco_route`, not read by sign-off) |
+| `make top-eco` | scripted repair on the routed top (`eco`), rerouting only the nets that it changes, written with its final report and GDS; its database is the one that sign-off, the checks and the hand-off read. `top-eco-2` and `top-eco-3` run a further pass from the one before, for a build whose first pass leaves misses (they last ran at commit `3b9c16e`, on the layout of the RTL before `ade11aa`); `make top-eco-reroute` reroutes the first pass's database around the markers that its route left (variant `eco_route`, not read by sign-off); `make top-signed-netlist` writes the signed database's netlist and SPEF again where its final report did not leave them |
 | `make handoff`, `make reports` | the hand-off views of both levels (GDS, abstract, Liberty at SS, TT and FF, netlist, SPEF, SDC of each mode, the top's stand-alone SDCs and pin order file) in `build/handoff`, and timing and IR reports in `build/reports` |
 | `make checks`, `make check-faults` | the project's own checks on the final databases (floorplans, scan shift, four-state, latency, SLVT, flat timing, memory, bumps), and each on a bad input that must fail |
 | `make signoff` | every level from a clean checkout to GDS and the top's ECO, then `signoff run` on both levels and the project's checks |
+
+The layout stages run at a fixed thread count, 8 for the lane and 12 for the top (`LANE_NUM_CORES`,
+`TOP_NUM_CORES`), at which the signed databases were built and at which placement and routing
+repeat exactly. `NUM_CORES` sets the thread count of the checks and of `signoff`.
 
 Documents
 ---------
