@@ -179,15 +179,30 @@ ci-checks: check-fourstate check-latency check-bumps
 	$(MAKE) --no-print-directory check-slvt SLVT_FILES="cwe_lane=$(LANE_RESULTS)/3_place.odb cwe_top=$(CI_TOP_NETLIST)"
 
 # Sign-off: every level from a clean checkout to GDS, then the command on each level and the
-# project's own checks on the final databases. Every step after the build runs, even when an
-# earlier one failed, and the target fails if any of them did.
+# project's own checks on the final databases. The lane's sign-off runs beside the top's build,
+# which reads only the lane's views, and the project's checks beside the top's sign-off, each at
+# SIGNOFF_SIDE_CORES threads. Every step after the lane's build runs to its end, even when an
+# earlier one failed, and the target fails if any of them did. A whole run takes about seven hours.
 .PHONY: signoff signoff-lane signoff-top
+SIGNOFF_LOGS := $(BUILD)/signoff/logs
+SIGNOFF_SIDE_CORES ?= 3
 signoff:
 	$(MAKE) --no-print-directory lane-final lane-views
-	$(MAKE) --no-print-directory top-eco
+	mkdir -p $(SIGNOFF_LOGS)
+	MAKE="$(MAKE) NUM_CORES=$(SIGNOFF_SIDE_CORES)" CHECK_LOGS=$(SIGNOFF_LOGS) \
+	  scripts/run_checks.sh signoff-lane > $(SIGNOFF_LOGS)/lane_summary.txt 2>&1 & side=$$!; \
+	$(MAKE) --no-print-directory top-eco; built=$$?; \
+	wait $$side; lane=$$?; \
+	if [ $$built -ne 0 ]; then \
+	  cat $(SIGNOFF_LOGS)/lane_summary.txt; echo "signoff: the top's build failed"; exit 1; \
+	fi; \
 	CHECK_LANE_DB=$(CHECK_LANE_RESULTS)/6_final.odb CHECK_TOP_DB=$(CHECK_TOP_RESULTS)/6_final.odb \
-	  MAKE="$(MAKE)" CHECK_LOGS=$(BUILD)/signoff/logs \
-	  scripts/run_checks.sh signoff-lane signoff-top $(PROJECT_CHECKS)
+	  MAKE="$(MAKE) NUM_CORES=$(SIGNOFF_SIDE_CORES)" CHECK_LOGS=$(SIGNOFF_LOGS) \
+	  scripts/run_checks.sh $(PROJECT_CHECKS) > $(SIGNOFF_LOGS)/checks_summary.txt 2>&1 & side=$$!; \
+	MAKE="$(MAKE)" CHECK_LOGS=$(SIGNOFF_LOGS) scripts/run_checks.sh signoff-top; top=$$?; \
+	wait $$side; checks=$$?; \
+	cat $(SIGNOFF_LOGS)/lane_summary.txt $(SIGNOFF_LOGS)/checks_summary.txt; \
+	test $$lane -eq 0 -a $$top -eq 0 -a $$checks -eq 0
 
 signoff-lane:
 	signoff run signoff/cwe_lane.toml -j $(NUM_CORES) --out $(BUILD)/signoff/cwe_lane

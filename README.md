@@ -95,9 +95,10 @@ Open:
 
 - `make signoff` in one go from a clean checkout has not run. Its stages and checks ran one by one
   on the databases above, which were built from the committed files of `3a0e519`; the flow has
-  since gained only the reroute and netlist targets and the pinned thread counts. It takes about
-  seven hours (lane 45 minutes, top with its ECO about three hours, sign-off of both levels about
-  two and a half).
+  since gained only the reroute and netlist targets, the pinned thread counts and the side runs
+  of `make signoff`. From the stages' own times it takes about seven hours (lane 44 minutes, top
+  with its ECO 4 hours, of which the ECO's detailed route about 2, top sign-off 2 hours 6 minutes,
+  the lane's sign-off and the project's checks beside them).
 - Release 1.0, which waits for that run.
 
 Known weaknesses: the limits of the egress checks listed in `runs/egress_blocks.rst` (the
@@ -125,7 +126,7 @@ KLayout. `build/` holds every generated file.
 | `make top-eco` | scripted repair on the routed top (`eco`), rerouting only the nets that it changes, written with its final report and GDS; its database is the one that sign-off, the checks and the hand-off read. `top-eco-2` and `top-eco-3` run a further pass from the one before, for a build whose first pass leaves misses (they last ran at commit `3b9c16e`, on the layout of the RTL before `ade11aa`); `make top-eco-reroute` reroutes the first pass's database around the markers that its route left (variant `eco_route`, not read by sign-off); `make top-signed-netlist` writes the signed database's netlist and SPEF again where its final report did not leave them |
 | `make handoff`, `make reports` | the hand-off views of both levels (GDS, abstract, Liberty at SS, TT and FF, netlist, SPEF, SDC of each mode, the top's stand-alone SDCs and pin order file) in `build/handoff`, and timing and IR reports in `build/reports` |
 | `make checks`, `make check-faults` | the project's own checks on the final databases (floorplans, scan shift, four-state, latency, SLVT, flat timing, memory, bumps), and each on a bad input that must fail |
-| `make signoff` | every level from a clean checkout to GDS and the top's ECO, then `signoff run` on both levels and the project's checks |
+| `make signoff NUM_CORES=11` | every level from a clean checkout to GDS and the top's ECO, then `signoff run` on both levels and the project's checks; the lane's sign-off runs beside the top's build and the project's checks beside the top's sign-off, at 3 threads each (`SIGNOFF_SIDE_CORES`) |
 
 The layout stages run at a fixed thread count, 8 for the lane and 12 for the top (`LANE_NUM_CORES`,
 `TOP_NUM_CORES`), at which the signed databases were built and at which placement and routing
