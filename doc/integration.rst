@@ -358,7 +358,9 @@ and a clock-to-output arc on every output. The held test controls are exempt, an
        and a map of each rail
 
 Each timing report comes from an OpenROAD session of its own with one corner loaded,
-``6_final.odb``, its SPEF and the mode's SDC. The IR figures are the project's estimate with
+``6_final.odb``, its SPEF and the mode's SDC. In mode shift these reports leave out the registers behind
+clock gates, because the mode holds the gates' test enable at 1 and OpenSTA then passes no clock
+edge through them. Sign-off times those registers in shift, and its figures stand. The IR figures are the project's estimate with
 ``analyze_power_grid``, set up as in the run record "cwe_top, static IR drop at the top" (Method),
 and sign-off's ``ir`` check judges the drop. Cells draw their TT power at an input toggle rate of
 0.1, each single-port macro 1.8 mW, each two-port macro 2.5 mW, and each lane at the top 61.41 mW

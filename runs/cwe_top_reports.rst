@@ -49,9 +49,14 @@ corner a session). The figures of the earlier layout (``eco3`` database of ``3b9
 
 In mode func these equal the slack figures of sign-off's release run on the same database. In
 shift, sign-off reads setup 4346.9, 4492.8 and 4573.1 ps and hold 18.8, 7.7 and 1.0 ps at SS, TT
-and FF; its hold figures in shift equal those of func, while these reports read 16.8 and 9.5 ps at TT
-and FF in shift. The cause of that difference has not been read; sign-off's lower figures are the
-ones that stand. The worst setup path at SS runs from
+and FF; its worst hold path in shift at TT and FF is the same as in func,
+``u_egress.g_lane[0].u_lane.hold_data[9]`` to the scan input of ``hold_data[35]``, while these
+reports read 16.8 and 9.5 ps there. In an OpenSTA session of mode shift at FF on the same files,
+``report_checks -to`` that scan input ``-path_delay min -unconstrained`` finds no path: the
+register sits behind the lane's holding clock gate, whose test enable the shift constraints hold
+at 1, and OpenSTA passes no clock edge through a gate held so. The project's shift reports
+therefore leave out every register behind a clock gate, and sign-off, which times them, gives
+the figures that stand. The same path is timed in func, where the flow's hold repair saw it. The worst setup path at SS runs from
 ``u_egress.u_port.port_valid`` to ``u_egress.u_format.stage1_held[54]``; the worst hold path at
 FF from ``u_egress.g_lane[0].u_lane.hold_data[9]`` to ``hold_data[35]`` of the same lane. The
 worst output path has 126.7 ps in hand (``egress_valid`` from the core reset synchroniser, func,

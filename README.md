@@ -109,7 +109,10 @@ not find in the written database, so the router's last report of that pass canno
 its result; hold at FF has 1.0 ps in hand at the top and 0.3 ps flat across both levels, so the
 lane's hold margin (+5.1 ps alone) is nearly used up across the hierarchy; setup at SS has 8.2 ps
 in hand, on the egress port's valid flag into the format stage; nine mutant survivors have no
-test that can reach them (`runs/mutants.rst`).
+test that can reach them (`runs/mutants.rst`); in mode shift the project's timing reports
+(`make reports`) and the flat check leave out every register behind a clock gate, since OpenSTA passes no clock edge
+through a gate whose test enable is held at 1, so sign-off's shift figures are the ones that stand
+(`runs/cwe_top_reports.rst`).
 
 Building and testing
 --------------------
