@@ -224,3 +224,13 @@ intended (``make check-top-floorplan-bad``, commit ``8a9c273``). At that commit 
 Not run: ``make signoff`` in one go from a clean checkout. Its stages and checks ran one by one on
 these databases, built from the committed files of ``3a0e519`` (the flow has since gained only the
 reroute and netlist targets and the pinned thread counts, at which both databases were built).
+
+A whole ``make signoff`` from a clean checkout
+----------------------------------------------
+
+``make signoff NUM_CORES=11`` was started at 01:18 on a fresh clone of ``5bb7b3d`` with an empty
+build folder. Its lane build ended at about 02:05 with a final DEF, SPEF and netlist that equal
+those of the signed lane line for line (only the source paths in the netlist's attributes differ),
+and a global route guide that equals it byte for byte. The lane's sign-off then started beside the
+top's synthesis, as the target intends. The run takes about seven hours and so cannot end in the
+time left to this record; how far it got is not recorded here.
