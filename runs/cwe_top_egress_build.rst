@@ -232,5 +232,11 @@ A whole ``make signoff`` from a clean checkout
 build folder. Its lane build ended at about 02:05 with a final DEF, SPEF and netlist that equal
 those of the signed lane line for line (only the source paths in the netlist's attributes differ),
 and a global route guide that equals it byte for byte. The lane's sign-off then started beside the
-top's synthesis, as the target intends. The run takes about seven hours and so cannot end in the
-time left to this record; how far it got is not recorded here.
+top's synthesis, as the target intends, and ended at about 02:35 with::
+
+  SIGNOFF PASS cwe_lane: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+(lock has nothing to compare in a clone outside the project's home, and levels nothing to judge
+at a level run alone). By 02:40 the top had reached global routing, and its route guide equals
+that of the signed top byte for byte. The run's detailed route, ECO and top sign-off had not ended
+when this record was written; how far it got is not recorded here.

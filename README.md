@@ -99,8 +99,9 @@ Open:
   of `make signoff`. From the stages' own times it takes about seven hours (lane 44 minutes, top
   with its ECO 4 hours, of which the ECO's detailed route about 2, top sign-off 2 hours 6 minutes,
   the lane's sign-off and the project's checks beside them). A run started on a fresh clone of `5bb7b3d`
-  rebuilt the lane with the same final DEF, SPEF and netlist as the signed lane; its top stages had
-  not ended when this README was written.
+  rebuilt the lane with the same final DEF, SPEF and netlist as the signed lane, gave it SIGNOFF
+  PASS beside the top's build, and reached the top's global route with the same route guide as the
+  signed top; its later top stages had not ended when this README was written.
 - Release 1.0, which waits for that run.
 
 Known weaknesses: the limits of the egress checks listed in `runs/egress_blocks.rst` (the
