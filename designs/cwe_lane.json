@@ -41,7 +41,9 @@
       "+test=ends",
       "+test=lengths",
       "+test=format",
-      "+test=arbiter"
+      "+test=arbiter",
+      "+test=overlap",
+      "+test=overlap +latency=6 +hold"
     ]
   },
   "spec": "doc/specification.rst",

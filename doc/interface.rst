@@ -250,10 +250,11 @@ arbiter, and one whose first beat waits in the ingress skid buffer.
 
 Egress arbitration between lanes, when several have a beat ready in one cycle:
 
-- a lane that has finished its scan goes first, from its ``out_drain`` (or the arrival of
-  its block's last beat) until the last PI beat of that block has left,
-- while lanes drain, the other lanes with a beat get one turn after every eleven beats
-  of draining lanes, so a drain loses at most one beat in twelve,
+- a lane that has finished its scan is draining, from its ``out_drain`` (or the arrival of
+  its block's last beat) until the last PI beat of that block has left; the other lanes
+  are scanning,
+- when both classes have a beat, the class that was not granted last goes first (a
+  draining lane after reset), so each class gets at least every other beat,
 - within each of the two classes the lanes take turns (round robin, starting after the
   lane of that class that sent last),
 - a lane is not granted in the cycle after its block's last beat.
@@ -438,7 +439,8 @@ register and back.
      - the lane's two scan chains
    * - ``in_valid``, ``in_ready``
      - in, out
-     - block input handshake
+     - block input: a beat with each ``in_valid``; ``in_ready`` lets the top send, sampled
+       three edges ahead
    * - ``in_first``
      - in
      - first beat of a block. ``in_tag`` and ``in_ref_tag`` are read with it
@@ -465,7 +467,8 @@ register and back.
      - last beat of the block
    * - ``out_tag[7:0]``, ``out_ref_tag[31:0]``
      - out
-     - the block's tag and first reference tag, valid with ``out_valid``
+     - the block's tag and first reference tag, valid with ``out_valid``; they change to the
+       next block's when its scan starts
    * - ``out_length[12:0]``
      - out
      - compressed length in bytes, valid with ``out_last``
@@ -474,13 +477,27 @@ register and back.
      - the lane has finished its scan and sends its trailing literals
 
 A block enters the lane as 256 beats of 16 bytes, ``in_first`` on beat 0 and ``in_last``
-on beat 255. ``in_ready`` is high in the idle state and during the load of a block, and
-the lane takes one beat a cycle then. It falls at the clock edge that takes the last beat,
-and rises again when the block's last output beat has left the lane. The bucket table clear
-of the block then may still run, and it ends under the next load, before the next scan.
-After a reset ``in_ready`` stays low until the clear has ended. A beat with ``in_first``
-when the lane is not idle, or without it when the lane is idle, is a protocol error of the
-top, and an assertion in the lane flags it.
+on beat 255. The lane takes every beat that arrives with ``in_valid`` high, one a cycle;
+``in_ready`` says whether the top may send. The top samples ``in_ready`` into a register and
+sends a beat that reaches the lane three edges later, so beats still arrive at the three
+edges after the one at which its register sampled ``in_ready`` low. The lane sizes
+``in_ready`` for a sampling up to six edges ahead. The first beat of a block is sent only on
+``in_ready`` high as well. ``in_tag`` and ``in_ref_tag`` are read with the first beat only.
+
+``in_ready`` is high in the idle state and through the load of a block. It falls at the
+clock edge that takes the last beat. It rises again when the block's scan has ended and
+the lane drains: the next block then loads under the drain, and ``in_ready`` is set high
+only if nine more beats, after those already written, fit below the emitter's literal read
+point (beat ``n`` holds words ``2n`` and ``2n+1``), so it can fall and rise during that load. Once the last output beat of the draining
+block has left, ``in_ready`` stays high until the load's last beat. A block that has loaded
+before its drain ended starts its scan two cycles after the drain's end; otherwise the
+scan starts in the cycle after its last beat has been written. The bucket table clear runs from the
+start of the drain and ends under the next load, before the next scan. After a reset
+``in_ready`` stays low until the clear has ended. A beat with ``in_first`` when the lane
+cannot start a block (it is not idle and not draining, or a block is already loading), or a
+beat without it when no block is loading, is a protocol error of the top, and an assertion
+in the lane flags it. So is a load write at or above the literal read point while the lane
+drains.
 
 ``core_rst_n`` is registered once at the lane's pin, so ``in_ready`` and ``out_valid`` fall
 two edges after it is asserted. ``out_ready`` drives the load enables of the output

@@ -204,16 +204,32 @@ The lane holds one block at a time and goes through four phases.
      - hashes one position a cycle, finds and extends matches, emits closed sequences
    * - DRAIN
      - up to 258 at 16 bytes a cycle, plus egress waits
-     - emits the last sequence and starts clearing the bucket tables
+     - emits the last sequence, starts clearing the bucket tables and takes the next
+       block's load behind its literal reads
    * - IDLE
      -
      - ``in_ready`` high, waits for the next block
 
-The lane goes idle as soon as its last output beat has left. The table clear (128 cycles)
-is hidden in the drain of an incompressible block. After a short drain it goes on under the
-next load, which writes only the history and lasts longer, and an assertion checks that it
-has ended before the next scan. The scan starts only after the last load beat has been
-written. An earlier start would let
+The next block's load runs under the drain. The emitter reads literals in rising address
+order, so every history word below its read point (the word of its literal pointer) has
+been read for the last time. While the lane drains, ``in_ready`` is high only if nine more beats,
+after those already written, fit below that point, and it rises and falls with it. The top
+samples it three edges before a beat arrives, and the nine beats cover a sampling up to six
+edges ahead. Load beats write only their two macros of
+each copy, so the literal reads go on through the other two, and an assertion checks that
+no load write reaches a word at or above the read point while the lane drains. A block
+without a match is read back from word 0 at up to two words a cycle and written at two
+words a cycle, so its drain and the next load end together, and the drain costs the lane
+only the few cycles by which it outlasts the load.
+
+The lane goes idle as soon as its last output beat has left, or goes on with the load or
+the scan of the next block. Between a drain and the next scan it spends one cycle in LOAD,
+so that the emitter and the front start the block from their reset state. The table clear
+(128 cycles) runs from the start of the drain and ends under the next load, which lasts at
+least 256 cycles, and an assertion checks that it has ended before the next scan. The
+block's tag and reference tag go to ``out_tag`` and ``out_ref_tag`` when its scan starts,
+so the beats of the draining block keep theirs. The scan starts only after the last load
+beat has been written. An earlier start would let
 a pause on the ingress expose the previous block's bytes to the compare, and each load beat
 would take macros that a candidate read needs inside its fixed latency. After a reset the
 lane clears its tables (128 cycles) before it goes idle.
@@ -311,7 +327,9 @@ by writing zero words to all 128 rows of both tables.
 Cycle budget
 ^^^^^^^^^^^^
 
-The worst block is one with no match, whose 4,096 literals can only leave after the scan:
+A lane's time for a block runs from the start of its load to the start of its next load.
+Since the next load runs under the drain, the drain costs that time only the cycles by
+which it outlasts the load, and the worst blocks are those whose scan stalls:
 
 .. list-table::
    :header-rows: 1
@@ -320,30 +338,40 @@ The worst block is one with no match, whose 4,096 literals can only leave after 
      - cycles
    * - LOAD, 256 beats behind the ingress, which strips 4 beats of PI
      - 260
-   * - SCAN: 4,096 positions, 7 cycles of fill
-     - 4,103
-   * - DRAIN: 4,114 bytes at 16 a cycle, with the egress's 8 PI insertions and one beat in
-       twelve for lanes still scanning
-     - about 290
-   * - handover and idle
-     - about 4
+   * - SCAN: 4,096 positions, 7 cycles of fill, and 4 of registers and phase changes
+     - 4,107
+   * - front stalls while the emitter waits for the egress
+     - 0 to about 300
+   * - DRAIN beyond the next load, and handover
+     - a few cycles to about 330
    * - total
-     - about 4,657, against the bound of 4,700
+     - about 4,370 plus the stalls, or plus the part of the drain that outlasts the next load
+
+A block without a match never stalls its front, and its drain of 293 egress beats takes
+about 293 cycles with the egress to itself and at most about 590 when lanes still scanning
+take every other beat, so it ends within 4,107 + 590 = 4,697 cycles of its start even then.
+A block that closes a long literal run while the drains of other lanes hold the egress
+stops its front until the run has left: at one beat in two, a run of 1,000 literals (63
+beats) stops it for about 100 cycles, and a block with three such runs stays near 4,700
+cycles only if each of them meets a drain.
 
 The SCAN time is the same for any data, as long as the front does not stall: with
 ``out_ready`` high, ``out_drain`` rises exactly 4,107 cycles after the edge that takes
 ``in_last`` (4,103 of scan and 4 of registers and phase changes). At the top, with
 ``egress_ready`` high, the first egress beat of a block without a match leaves 4,119 cycles
-after its last ingress beat, or 4,120 when a scanning lane takes its turn in that cycle. The
-testbenches hold these numbers exactly. Repetitive
+after its last ingress beat, or 4,120 when another lane takes its turn in that cycle. A
+block that loaded under the previous block's drain starts its scan only after that drain,
+so its first egress beat can leave later, by at most the cycles from its last ingress beat
+to the drain's end plus one. The testbenches hold the first two numbers exactly and the
+last as a bound. Repetitive
 data closes long matches, whose extension keeps the candidate reads quiet, and random data
 passes a candidate's tag one time in eight. The dictionary case, a new 8-byte match at
 every word, reads both windows in every cycle and is run by the testbench as the hardest.
 
 An incompressible block takes 293 egress beats (258 of data, its PI and the padding of
-its last sector), and about 320 cycles when lanes still scanning take their turns. Blocks
-therefore start at least 321 cycles apart, so scans end at least that far apart and a drain
-meets the next one for a few beats at most. Without the spacing, the first round of a
+its last sector), about 293 cycles with the egress to itself. Blocks start at least 321
+cycles apart, so scans end at least that far apart and a drain meets the next one for a
+few beats at most. Without the spacing, the first round of a
 stream of random blocks ends its scans 260 cycles apart, and the overlapping drains slow
 each other by up to 350 cycles. The spacing costs nothing in steady operation, since eight
 lanes need a block only every 590 cycles or so.
@@ -364,17 +392,23 @@ of a beat. At each PI half the second stage compares the guard and the reference
 records the errors for the block.
 
 The data halves are realigned to 16-byte beats (odd sectors start in the middle of a beat),
-giving 256 beats a block. The first beat of a block picks the lowest-numbered idle lane,
-and the beats go out on a 128-bit bus that is broadcast to every lane, with a valid for
+giving 256 beats a block. The first beat of a block picks the lowest-numbered idle lane
+that is not draining, or the lowest-numbered idle lane if all idle lanes drain, since a
+load under a drain can go no faster than the drain. The beats go out on a 128-bit bus that is broadcast to every lane, with a valid for
 each lane. Each lane has a two-entry queue of block descriptors at the top (tag, reference
 tag and the two PI error flags). An entry is written when the block starts, its flags as
 the sector checks settle, and it is freed when the egress's format stage takes the block's
 final beat, the cycle after the arbiter granted it. That beat can still wait in the output
 queue and the port register, so up to five blocks whose descriptors are freed are not yet
 returned.
-A lane is idle for dispatch when its ``in_ready`` is high and an entry is free, so a lane
-can take its next block while the egress still pads the previous one. After a core reset
-each lane counts as busy until its ``in_ready`` has been seen low once.
+A lane is idle for dispatch when its ``in_ready`` is high, no block of the ingress is on
+its way to it, and an entry is free, so a lane can take its next block while it drains and
+while the egress still pads the previous one. After a core reset each lane counts as busy
+until its ``in_ready`` has been seen low once. Within a block, the ingress takes a beat from
+its port only while the registered ``in_ready`` of the block's lane is high, so a lane that
+loads under its drain holds the ingress back to the pace of its literal reads. The beats
+already taken still reach the lane, at most three edges after that register sampled
+``in_ready`` low.
 
 Egress
 ^^^^^^
@@ -393,16 +427,18 @@ consumes the block's last beat. The draining class passes to the next block at t
 previous block's final beat. The descriptor is popped the cycle after that beat is granted,
 so the arbiter skips that lane for one cycle, since its next beat would read the old tag.
 
-The arbiter serves draining lanes first, because the cycle budget of a block without a
-match has only about 60 cycles to spare. A lane still scanning a dense block, however,
-sends a beat every 17 cycles or so all through its scan, and it has only a few beats of
-buffering (the egress's capture and holding registers and the emitter's FIFO). Held for a
-whole drain, its FIFO passes four entries and its front stops, and with four drains in a
-round this cost a dense block about 590 cycles. So while lanes drain, the other lanes with
-a beat get one turn after every eleven beats of draining lanes, with a round robin turn
-of their own. A drain then loses at most one beat in twelve (about 24 cycles), and a dense
-block about 200 cycles. One turn in twelve balances the two: one in eight left a block
-without a match 25 cycles short of the bound, and one in sixteen let a dense block pass it.
+The arbiter serves draining lanes and lanes still scanning in turn. A lane still scanning
+sends a beat every 17 cycles or so through dense data, and after a long literal run it
+sends the whole run at once: a run of 1,000 literals is 63 beats. It has only a few beats
+of buffering (the egress's capture and holding registers and the emitter's FIFO), so while
+it waits its front stops. A drain, on the other hand, has time to spare, since the next
+block's load runs under it. So while lanes of both classes have a beat, the classes
+alternate, each with a round robin turn of its own, and a class with no beat leaves every
+turn to the other. A drain then takes at most twice its 293 beats, and a scanning lane
+whose run meets a drain gets at least every other beat. Serving drains first with one turn
+in twelve for the others, as the engine did before its loads ran under the drains, held a
+scanning lane for most of a drain, about 300 cycles, each time a run met one, and blocks
+of three runs of 1,000 literals took up to 4,934 cycles in their lane.
 
 Ring node
 ^^^^^^^^^

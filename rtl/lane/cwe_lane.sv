@@ -31,6 +31,7 @@ module cwe_lane (
 
   logic              reset;
   logic              scan_active;
+  logic              scan_start;
   logic              block_active;
   logic              clear_write;
   logic [6:0]        clear_row;
@@ -41,13 +42,14 @@ module cwe_lane (
   logic              beat_first;
   logic              beat_last;
   logic              accepting;
-  logic              block_first;
   logic [7:0]        block_tag;
   logic [31:0]       block_ref_tag;
   logic              load_write;
   logic [6:0]        load_row;
   logic              load_upper;
   logic [127:0]      load_data;
+  logic [7:0]        beat_count;
+  logic [9:0]        read_mark;
 
   // Front to compare
   logic [2:0]        cycle_count;
@@ -130,12 +132,14 @@ module cwe_lane (
     .beat         (beat),
     .beat_first   (beat_first),
     .beat_last    (beat_last),
+    .beat_count   (beat_count),
     .accepting    (accepting),
-    .block_first  (block_first),
     .scan_done    (scan_done),
     .emit_done    (emit_done),
     .output_empty (output_empty),
+    .read_mark    (read_mark),
     .scan_active  (scan_active),
+    .scan_start   (scan_start),
     .block_active (block_active),
     .clear_write  (clear_write),
     .clear_row    (clear_row),
@@ -147,7 +151,6 @@ module cwe_lane (
     .clk           (core_clk),
     .reset         (reset),
     .scan_en       (scan_en),
-    .in_ready      (in_ready),
     .accepting     (accepting),
     .in_valid      (in_valid),
     .in_first      (in_first),
@@ -164,7 +167,8 @@ module cwe_lane (
     .load_write    (load_write),
     .load_row      (load_row),
     .load_upper    (load_upper),
-    .load_data     (load_data)
+    .load_data     (load_data),
+    .beat_count    (beat_count)
   );
 
   cwe_lane_front u_front (
@@ -303,6 +307,7 @@ module cwe_lane (
     .push                 (push),
     .push_data            (push_data),
     .fifo_room            (fifo_room),
+    .read_mark            (read_mark),
     .literal_first_valid  (literal_first_valid),
     .literal_first_word   (literal_first_word),
     .literal_second_valid (literal_second_valid),
@@ -323,7 +328,7 @@ module cwe_lane (
   cwe_lane_output u_output (
     .clk           (core_clk),
     .reset         (reset),
-    .block_first   (block_first),
+    .scan_start    (scan_start),
     .block_tag     (block_tag),
     .block_ref_tag (block_ref_tag),
     .beat_valid    (beat_valid),

@@ -15,6 +15,8 @@ module cwe_lane_emitter (
   input  logic [50:0]       push_data,
   output logic              fifo_room,
 
+  output logic [9:0]        read_mark,
+
   output logic [3:0]        literal_first_valid,
   output logic [3:0][8:0]   literal_first_word,
   output logic [3:0]        literal_second_valid,
@@ -231,6 +233,21 @@ module cwe_lane_emitter (
   // Literal fetch window: eight words from the pointer, up to the last literal word
   assign literal_base = literal_pointer[11:3];
 
+  // The literal pointer only rises within a block, since sequences and their literals come
+  // in address order. No word below its word is read again, so the next block's load may
+  // write there (4,096, word 512, once the last literal is out).
+  always_ff @(posedge clk) begin
+    if (reset || !block_active) begin
+      literal_pointer <= '0;
+    end else if (ready_take) begin
+      literal_pointer <= {1'b0, ready_start};
+    end else if (state == LITERALS && chunk_load) begin
+      literal_pointer <= literal_pointer + {8'd0, literal_take};
+    end
+  end
+
+  assign read_mark = literal_pointer[12:3];
+
   always_comb begin
     for (int k = 0; k < 8; k++) begin
       literal_ahead[k] = literal_base + 9'(k);
@@ -398,7 +415,6 @@ module cwe_lane_emitter (
       sequence_match_runs <= ready_match_runs;
       sequence_match_rest <= ready_match_excess + {3'd0, ready_match_runs};
       sequence_match_fits <= !ready_match_long || ready_match_runs <= 5'd13;
-      literal_pointer <= {1'b0, ready_start};
       literal_last_word <= 9'(({1'b0, ready_start} + ready_literals - 13'd1) >> 3);
       prefix_count <= 2'd1;
       prefix_bytes <= {8'h00, ready_token};
@@ -412,9 +428,6 @@ module cwe_lane_emitter (
         run_count <= run_count - (5'd16 - {3'd0, prefix_count});
         length_done <= 1'b1;
       end
-    end
-    if (state == LITERALS && chunk_load) begin
-      literal_pointer <= literal_pointer + {8'd0, literal_take};
     end
     // The generator is idle during the literals, so the trailer is set up there
     if ((state == HEADER && produce && length_done && literal_remaining == 13'd0) || state == LITERALS) begin

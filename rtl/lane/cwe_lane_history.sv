@@ -2,7 +2,8 @@
 //
 // Each history copy is four single-port macros, word w in macro w[1:0] at row w[8:2]. In
 // every cycle the arbiter gives each macro to one reader, in the order candidate window,
-// extension, current-data refill and literal fetch, and the load beats write both copies.
+// extension, current-data refill and literal fetch. A load beat writes two macros of each
+// copy, and the literal fetch of a draining block goes on through the other two.
 // Candidate windows and extension words are registered after the bank mux. Refill and
 // literal words go straight into their buffers, since buffer slot w[2:0] is fed by macro
 // w[1:0] of either copy.
@@ -92,9 +93,8 @@ module cwe_lane_history (
 
     // Macro pins, highest priority first
     always_comb begin
-      if (load_write) begin
+      if (macro_write[0][m]) begin
         macro_address[0][m] = load_row;
-        macro_address[1][m] = load_row;
       end else begin
         if (window_use[0][m]) begin
           macro_address[0][m] = (window_word[0][1:0] == 2'(m)) ? window_word[0][8:2]
@@ -106,6 +106,10 @@ module cwe_lane_history (
         end else begin
           macro_address[0][m] = literal_first_word[m][8:2];
         end
+      end
+      if (macro_write[1][m]) begin
+        macro_address[1][m] = load_row;
+      end else begin
         if (window_use[1][m]) begin
           macro_address[1][m] = (window_word[1][1:0] == 2'(m)) ? window_word[1][8:2]
                                                                 : window_next_word[1][8:2];
@@ -148,7 +152,7 @@ module cwe_lane_history (
       assign window_use[copy][m] = window_read[copy] &&
                                    (window_word[copy][1:0] == 2'(m) || window_next_word[copy][1:0] == 2'(m));
       assign extend_use[copy][m] = extend_read[copy] && extend_word[copy][1:0] == 2'(m);
-      assign free[copy][m] = !window_use[copy][m] && !extend_use[copy][m];
+      assign free[copy][m] = !window_use[copy][m] && !extend_use[copy][m] && !macro_write[copy][m];
       assign macro_write[copy][m] = load_write && load_upper == m[1];
       assign macro_write_data[copy][m] = m[0] ? load_data[127:64] : load_data[63:0];
 

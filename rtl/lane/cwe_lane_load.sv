@@ -1,9 +1,11 @@
 // Input port registers and history load
+//
+// Every beat that arrives with in_valid is taken: in_ready only lets the top send, and beats
+// still arrive for a few edges after it falls. The tags are read with the first beat.
 module cwe_lane_load (
   input  logic         clk,
   input  logic         reset,
   input  logic         scan_en,
-  input  logic         in_ready,
   input  logic         accepting,
 
   input  logic         in_valid,
@@ -23,45 +25,44 @@ module cwe_lane_load (
   output logic         load_write,
   output logic [6:0]   load_row,
   output logic         load_upper,
-  output logic [127:0] load_data
+  output logic [127:0] load_data,
+  output logic [7:0]   beat_count
 );
 
   logic       data_clock;
   logic       valid_q;
-  logic       ready_q;
-  logic [7:0] beat_count;
   logic [7:0] beat_index;
 
-  // Data pins, clocked only while in_ready is high
+  // Data pins, clocked only with a beat
   cwe_clock_gate u_data_gate (
     .clk       (clk),
-    .enable    (in_ready),
+    .enable    (in_valid),
     .scan_en   (scan_en),
     .gated_clk (data_clock)
   );
 
   always_ff @(posedge data_clock) begin
     load_data <= in_data;
-    block_tag <= in_tag;
-    block_ref_tag <= in_ref_tag;
+    if (in_first) begin
+      block_tag <= in_tag;
+      block_ref_tag <= in_ref_tag;
+    end
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       valid_q <= 1'b0;
-      ready_q <= 1'b0;
     end else begin
       valid_q <= in_valid;
-      ready_q <= in_ready;
     end
     beat_first <= in_first;
     beat_last <= in_last;
   end
 
-  assign beat = valid_q && ready_q;
+  assign beat = valid_q;
 
-  // The last beat drops in_ready at the edge that takes it, so no beat moves a cycle late
-  assign last_taken = in_valid && in_ready && in_last;
+  // The last beat drops in_ready at the edge that takes it
+  assign last_taken = in_valid && in_last;
 
   // Beat j goes to words 2j and 2j+1 of both copies, row j[7:1]
   assign beat_index = beat_first ? 8'd0 : beat_count;

@@ -3,7 +3,7 @@ module cwe_lane_output (
   input  logic         clk,
   input  logic         reset,
 
-  input  logic         block_first,
+  input  logic         scan_start,
   input  logic [7:0]   block_tag,
   input  logic [31:0]  block_ref_tag,
 
@@ -63,7 +63,9 @@ module cwe_lane_output (
       skid_last <= beat_last;
       skid_length <= beat_length;
     end
-    if (block_first) begin
+    // A block's tags replace the previous block's when its scan starts, after the last beat
+    // of the previous block has left
+    if (scan_start) begin
       out_tag <= block_tag;
       out_ref_tag <= block_ref_tag;
     end

@@ -1,7 +1,8 @@
-// Egress lane arbiter: draining lanes first. While lanes drain, the other lanes with a beat
-// get one turn after every eleven beats of draining lanes, so that a lane still scanning
-// is not held for a whole drain, while a drain loses at most one beat in twelve. Each class
-// takes turns round robin, after the lane it served last.
+// Egress lane arbiter: draining lanes and lanes still scanning take turns. When both classes
+// have a beat, the class that was not granted last goes first, so a lane still scanning is
+// not held for a whole drain, and a drain takes at most twice its beats. A class with no
+// beat leaves every turn to the other. Each class takes turns round robin, after the lane
+// it served last.
 module cwe_egress_arbiter #(
   parameter int NUM_LANES = 8
 ) (
@@ -13,8 +14,6 @@ module cwe_egress_arbiter #(
   output logic [NUM_LANES-1:0] grant
 );
 
-  localparam logic [3:0] DRAIN_RUN = 4'd11;
-
   logic [NUM_LANES-1:0] after_drain;
   logic [NUM_LANES-1:0] after_other;
   logic [NUM_LANES-1:0] drain_request;
@@ -22,7 +21,7 @@ module cwe_egress_arbiter #(
   logic [NUM_LANES-1:0] drain_grant;
   logic [NUM_LANES-1:0] other_grant;
   logic                 drain_first;
-  logic [3:0]           drain_run;
+  logic                 drain_last;
 
   function automatic logic [NUM_LANES-1:0] above(logic [NUM_LANES-1:0] vector);
     logic [NUM_LANES-1:0] result;
@@ -45,24 +44,21 @@ module cwe_egress_arbiter #(
   assign other_request = request & ~drain;
   assign drain_grant   = next_turn(drain_request, after_drain);
   assign other_grant   = next_turn(other_request, after_other);
-  assign drain_first   = (|drain_request) && !(drain_run == DRAIN_RUN && (|other_request));
+  assign drain_first   = (|drain_request) && !(drain_last && (|other_request));
   assign grant         = !room ? '0 : (drain_first ? drain_grant : other_grant);
 
-  // Beats granted to draining lanes since the other class was last served, held at eleven
+  // The class granted last, and each class's last lane
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       after_drain <= '1;
       after_other <= '1;
-      drain_run   <= 4'd0;
+      drain_last  <= 1'b0;
     end else if (|grant) begin
+      drain_last <= drain_first;
       if (drain_first) begin
         after_drain <= above(grant);
-        if (drain_run != DRAIN_RUN) begin
-          drain_run <= drain_run + 4'd1;
-        end
       end else begin
         after_other <= above(grant);
-        drain_run   <= 4'd0;
       end
     end
   end

@@ -14,6 +14,7 @@ module cwe_ingress #(
   input  logic [127:0]              ingress_data,
 
   input  logic [NUM_LANES-1:0]      lane_in_ready,
+  input  logic [NUM_LANES-1:0]      lane_drain,
   input  logic [NUM_LANES-1:0]      lane_queue_full,
   output logic [NUM_LANES-1:0]      lane_in_valid,
   output logic [127:0]              lane_in_data,
@@ -31,6 +32,7 @@ module cwe_ingress #(
 
   logic                 lane_idle;
   logic [NUM_LANES-1:0] lane_pick;
+  logic [NUM_LANES-1:0] lane_ready;
   logic                 head_valid;
   logic [127:0]         head_data;
   logic                 head_take;
@@ -71,6 +73,7 @@ module cwe_ingress #(
     .block_ref_tag (block_ref_tag),
     .lane_idle     (lane_idle),
     .lane_pick     (lane_pick),
+    .lane_ready    (lane_ready),
     .beat_valid    (beat_valid),
     .beat_data     (beat_data),
     .beat_pi_low   (beat_pi_low),
@@ -98,7 +101,9 @@ module cwe_ingress #(
     .lane_idle          (lane_idle),
     .lane_pick          (lane_pick),
     .lane_waking        (lane_waking),
+    .lane_ready         (lane_ready),
     .lane_in_ready      (lane_in_ready),
+    .lane_drain         (lane_drain),
     .lane_queue_full    (lane_queue_full),
     .lane_in_valid      (lane_in_valid),
     .lane_in_data       (lane_in_data),

@@ -17,6 +17,7 @@ module cwe_ingress_check #(
 
   input  logic                 lane_idle,
   input  logic [NUM_LANES-1:0] lane_pick,
+  input  logic [NUM_LANES-1:0] lane_ready,
 
   output logic                 beat_valid,
   output logic [127:0]         beat_data,
@@ -55,7 +56,9 @@ module cwe_ingress_check #(
 
   // Beat position and dispatch gate
   assign block_start = (group_beat == 7'd0) && (group == 2'd0);
-  assign head_take   = head_valid & (!block_start | lane_idle);
+  // A block's first beat needs an idle lane, and each further beat its lane's registered
+  // in_ready, sampled three edges before the beat reaches the lane
+  assign head_take   = head_valid & (block_start ? lane_idle : (|(lane_ready & block_lane)));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

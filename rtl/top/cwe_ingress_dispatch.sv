@@ -1,10 +1,13 @@
 // Ingress PI strip, realignment and dispatch.
 // Odd sectors start mid-beat, so their beats leave as the low half of the current beat over
-// the high half of the one before. A block goes to the lowest-numbered idle lane, which stays
-// chosen until its in_ready falls after the load, and blocks start at least 320 cycles apart.
-// After a core reset a lane is waking until its in_ready is seen low, because a lane whose
-// clock was stopped in reset still shows its old outputs for a few cycles after the top has
-// left reset.
+// the high half of the one before. A block goes to the lowest-numbered idle lane that is not
+// draining, or else to the lowest-numbered idle lane, and blocks start at least 320 cycles
+// apart. The lane stays chosen until three cycles after its block's last beat has left the
+// check stage, when its registered in_ready shows the lane's answer to that beat. After a
+// core reset a lane is waking until its in_ready is seen low, because a lane whose clock was
+// stopped in reset still shows its old outputs for a few cycles after the top has left reset.
+// The registered in_ready also gates the check stage's take within a block (lane_ready), so
+// a lane that loads under its drain holds the ingress back.
 module cwe_ingress_dispatch #(
   parameter int NUM_LANES = 8
 ) (
@@ -24,8 +27,10 @@ module cwe_ingress_dispatch #(
   output logic                    lane_idle,
   output logic [NUM_LANES-1:0]    lane_pick,
   output logic [NUM_LANES-1:0]    lane_waking,
+  output logic [NUM_LANES-1:0]    lane_ready,
 
   input  logic [NUM_LANES-1:0]    lane_in_ready,
+  input  logic [NUM_LANES-1:0]    lane_drain,
   input  logic [NUM_LANES-1:0]    lane_queue_full,
   output logic [NUM_LANES-1:0]    lane_in_valid,
   output logic [127:0]            lane_in_data,
@@ -36,8 +41,11 @@ module cwe_ingress_dispatch #(
 );
 
   logic [NUM_LANES-1:0] in_ready;
+  logic [NUM_LANES-1:0] draining;
   logic [NUM_LANES-1:0] chosen;
+  logic [NUM_LANES-1:0] sent_last [3];
   logic [NUM_LANES-1:0] idle;
+  logic [NUM_LANES-1:0] idle_free;
   logic [8:0]           since_start;
   logic                 spaced;
   logic [63:0]          held;
@@ -46,6 +54,20 @@ module cwe_ingress_dispatch #(
   // Lane selection
   always_ff @(posedge clk) begin
     in_ready <= lane_in_ready;
+    draining <= lane_drain;
+  end
+
+  assign lane_ready = in_ready;
+
+  // The lane of a block's last beat, one, two and three cycles after the check stage
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sent_last <= '{default: '0};
+    end else begin
+      sent_last[0] <= beat_lane & {NUM_LANES{beat_valid & beat_last}};
+      sent_last[1] <= sent_last[0];
+      sent_last[2] <= sent_last[1];
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -59,7 +81,7 @@ module cwe_ingress_dispatch #(
         end
         if (beat_valid && beat_first && beat_lane[lane]) begin
           chosen[lane] <= 1'b1;
-        end else if (!in_ready[lane]) begin
+        end else if (sent_last[2][lane]) begin
           chosen[lane] <= 1'b0;
         end
       end
@@ -68,6 +90,7 @@ module cwe_ingress_dispatch #(
 
   // The lane also needs a free descriptor, since the egress may still pad its last block
   assign idle = in_ready & ~chosen & ~lane_waking & ~lane_queue_full;
+  assign idle_free = idle & ~draining;
 
   function automatic logic [NUM_LANES-1:0] first_one(logic [NUM_LANES-1:0] vector);
     logic [NUM_LANES-1:0] below;
@@ -78,11 +101,10 @@ module cwe_ingress_dispatch #(
     return vector & ~below;
   endfunction
 
-  // An incompressible block leaves the egress in 293 beats but enters in 260, and lanes
-  // still scanning can take one egress beat in twelve while it drains, so its egress time
-  // is at most 320 cycles. Starting blocks closer than that lets two such drains overlap,
-  // and the round robin between them then stretches both lanes' drains and delays their
-  // next blocks.
+  // An incompressible block leaves the egress in 293 beats but enters in 260. Starting blocks
+  // 320 cycles apart ends their scans at least that far apart, so that two such drains meet
+  // for a few beats at most while no scanning lane takes its turns, and the round robin
+  // between them does not stretch both lanes' drains.
   localparam logic [8:0] SPACING = 9'd320;
 
   always_ff @(posedge clk) begin
@@ -97,7 +119,7 @@ module cwe_ingress_dispatch #(
 
   assign spaced = since_start == SPACING;
 
-  assign lane_pick = first_one(idle);
+  assign lane_pick = (|idle_free) ? first_one(idle_free) : first_one(idle);
   assign lane_idle = spaced & (|idle);
 
   // Realignment

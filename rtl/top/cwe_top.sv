@@ -137,6 +137,7 @@ module cwe_top #(
     .ingress_ref_tag    (ingress_ref_tag),
     .ingress_data       (ingress_data),
     .lane_in_ready      (lane_in_ready),
+    .lane_drain         (lane_out_drain),
     .lane_queue_full    (lane_queue_full),
     .lane_in_valid      (lane_in_valid),
     .lane_in_data       (lane_in_data),
@@ -207,11 +208,13 @@ module cwe_top #(
       .tail_ref_tag    (tail_ref_tag)
     );
 
-    // The lane returns the tags of the block it holds, which is always the newest one
+    // The lane returns the tags of the block whose beats it sends: the oldest of the two
+    // descriptors while it drains under the next block's load, else the newest
     always_ff @(posedge core_clock) begin
       if (core_reset_n && reset_n && lane_out_valid[lane]) begin
-        assert (lane_out_tag[8*lane +: 8] == tail_tag);
-        assert (lane_out_ref_tag[32*lane +: 32] == tail_ref_tag);
+        assert ((lane_out_tag[8*lane +: 8] == tail_tag && lane_out_ref_tag[32*lane +: 32] == tail_ref_tag) ||
+                (lane_out_tag[8*lane +: 8] == lane_block_tag[8*lane +: 8] &&
+                 lane_out_ref_tag[32*lane +: 32] == lane_block_ref_tag[32*lane +: 32]));
       end
     end
   end
