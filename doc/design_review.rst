@@ -122,12 +122,15 @@ are those of ``cwe_lane_tb`` and top runs those of ``cwe_top_tb``, selected by
        scanning compressible blocks take egress beats, and the drain can stretch by about
        100 cycles, past the 4,700-cycle bound.
      - medium
-     - The lane signals its drain on ``out_drain``, and the egress serves draining lanes
-       first, with one turn for the other lanes after every eleven drain beats, so that a
-       dense block's scan is not held for a whole drain. A drain loses at most one beat in
-       twelve, and drains meet for a few beats at most, since blocks start at least 320
-       cycles apart.
-     - top ``workload``, and the alternating workload in ``arbiter``
+     - The next block loads under the drain, behind the emitter's literal reads, so a drain
+       costs its lane only the cycles by which it outlasts that load. The egress then lets
+       draining and scanning lanes take turns by class, so a drain takes at most twice its
+       293 beats and a scanning lane whose long literal run meets a drain still gets every
+       other beat. Blocks start at least 320 cycles apart, so drains meet for a few beats
+       at most.
+     - top ``workload``, the alternating and literal-run phases of ``arbiter``, lane
+       ``overlap``, and ``make check-egress-workloads`` (six streams each of eight and six
+       lanes, one block without a match in two or in four)
 
 Clocking change
 ---------------

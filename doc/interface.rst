@@ -539,9 +539,10 @@ Where requests meet
        cycle. A lane that holds two is not idle, so a third is never written. PI errors
        always go to the newest descriptor, which is the block being loaded.
    * - egress: several lanes with a beat
-     - A lane in its drain (see Egress) goes first, and the others get one turn after every
-       eleven beats of draining lanes. Each class passes its turn round robin from the lane
-       of that class granted last, and after a core reset both turns start at lane 0. While
+     - Lanes in their drain (see Egress) and lanes still scanning take turns by class: the
+       class not granted last goes first, a draining lane after a core reset. Each class
+       passes its turn round robin from the lane of that class granted last, and after a
+       core reset both turns start at lane 0. While
        the output queue has no room, no lane is granted and every lane keeps its beat.
    * - egress: two blocks in flight with one tag
      - The engine keeps no state by tag, so both blocks are returned, each whole and in

@@ -19,16 +19,17 @@ EXPECT_FAILURE = scripts/expect_failure.sh
 .PHONY: check-lane-floorplan check-top-floorplan check-top-floorplan-bad
 .PHONY: check-fourstate check-fourstate-bad check-latency check-latency-bad check-slvt check-slvt-bad
 .PHONY: check-scan check-scan-bad check-flat-timing check-flat-timing-bad check-bumps check-bumps-bad
+.PHONY: check-egress-workloads check-egress-workloads-bad
 
 # Every check runs, even after one has failed, and a line for each closes the output
 PROJECT_CHECKS = check-lane-floorplan check-top-floorplan check-scan check-fourstate check-latency \
-  check-slvt check-flat-timing check-memory check-bumps
+  check-slvt check-flat-timing check-memory check-bumps check-egress-workloads
 
 checks:
 	MAKE="$(MAKE)" CHECK_LOGS=$(CHECK_BUILD)/logs scripts/run_checks.sh $(PROJECT_CHECKS)
 
 check-faults: check-top-floorplan-bad check-fourstate-bad check-latency-bad check-slvt-bad check-scan-bad \
-  check-flat-timing-bad check-bumps-bad
+  check-flat-timing-bad check-bumps-bad check-egress-workloads-bad
 
 # Sign-off's supply bump list against the bump pattern on the locked outline
 TOP_DIE_SIZE = 604.848 294.740
@@ -81,6 +82,20 @@ check-latency:
 
 check-latency-bad:
 	WORK_DIR=$(CHECK_BUILD)/latency_bad $(EXPECT_FAILURE) "positions over the bound" scripts/latency/run.sh 4
+
+# Lane time per block on literal-run streams: six seeds, one random block in two or in four, eight and six lanes
+check-egress-workloads:
+	WORK_DIR=$(CHECK_BUILD)/egress_workloads scripts/egress_workloads.sh
+
+# The RTL from before loads ran under the drains, whose literal-run blocks take over 4,700 cycles in their lane
+EGRESS_WORKLOADS_BAD := $(CHECK_BUILD)/egress_workloads_bad
+EGRESS_WORKLOADS_OLD_RTL ?= d458606
+
+check-egress-workloads-bad:
+	rm -rf $(EGRESS_WORKLOADS_BAD)/rtl && mkdir -p $(EGRESS_WORKLOADS_BAD)
+	git archive $(EGRESS_WORKLOADS_OLD_RTL) rtl | tar -x -C $(EGRESS_WORKLOADS_BAD)
+	RTL_DIR=$(EGRESS_WORKLOADS_BAD)/rtl WORK_DIR=$(EGRESS_WORKLOADS_BAD) WORKLOAD_SEEDS=1 WORKLOAD_PERIODS=2 WORKLOAD_LANES=8 \
+	  $(EXPECT_FAILURE) "FAIL n8_p2_s1: longest lane time [0-9]+, [1-9][0-9]* blocks over 4700" scripts/egress_workloads.sh
 
 # SLVT at most 28% of the standard cells of each level
 SLVT_FILES ?= cwe_lane=$(CHECK_LANE_DB) cwe_top=$(CHECK_TOP_DB)

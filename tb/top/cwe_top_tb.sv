@@ -3,7 +3,12 @@
 // Self-checking testbench of cwe_top, one run for each +test=NAME
 module cwe_top_tb;
 
+  // Only the project's lane-count runs define CWE_BENCH_LANES, and they build the top with that count
+`ifdef CWE_BENCH_LANES
+  localparam int NUM_LANES = `CWE_BENCH_LANES;
+`else
   localparam int NUM_LANES = 8;
+`endif
   localparam int BLOCK_BYTES = 4096;
   localparam int INGRESS_BEATS = 260;
   localparam int CASE_WORDS = 258;
@@ -27,21 +32,32 @@ module cwe_top_tb;
   localparam int RING_ANSWER_LIMIT = 40;
 
   // Blocks start at least 320 cycles apart. While a lane is idle the next block starts 321 cycles after the one
-  // before, since the spacing is counted from the cycle after the dispatch decision.
+  // before, since the spacing is counted from the cycle after the dispatch decision. The skid buffer can take beats 0
+  // and 1 of a block before the block starts, so the port shows a start at beat 2. We judge the spacing only when
+  // beat 2 of the earlier block had to wait, since only then was it taken at the earliest cycle after the start.
   localparam int MIN_SPACING = 320;
   localparam int IDLE_LANE_SPACING = 321;
+  localparam int START_BEAT = 2;
 
   // A block without a match leaves only in its drain, and a scan takes the same time for any data, so with
   // egress_ready high its first egress beat comes a fixed time after its last ingress beat, or one cycle later when
-  // a scanning lane takes its share turn in that cycle. From then on a draining lane goes first, and lanes still
-  // scanning get one turn after every eleven beats of draining lanes. Over the 293 beats of the drain that is at
-  // most 27 turns. Apart from those, only lanes that have also finished their scans share the egress with it, and
-  // the one cycle after its first beat stays idle, since its next beat is not ready yet.
+  // another lane takes its turn in that cycle. A block that loads under the drain of its lane's previous block starts
+  // its scan only after that drain, so its first beat may come later by the cycles from its last ingress beat to the
+  // end of that drain, plus one.
+  // The port does not show the lane of a block. Any earlier block whose scan can have ended by the block's start, and
+  // whose last compressed byte leaves between the block's last ingress beat and its first egress beat, may be that
+  // previous block, and the egress beat with its last byte leaves after its lane's drain has ended. The latest such
+  // beat therefore stands in for the drain's end, which can only widen the bound. With no such block the fixed time
+  // is held.
+  // In the drain, draining lanes and lanes still scanning alternate whenever both have a beat, and the drain has a
+  // beat in every cycle but the one after its first, so no two scanning beats follow each other. A beat is surely a
+  // scanning one when it leaves before its block's last ingress beat plus the scan time, since its lane's out_drain
+  // cannot rise earlier. Later beats of blocks with a match may belong to either class, so they count as draining
+  // ones, which again can only widen the bounds.
   localparam int INCOMPRESSIBLE_LENGTH = 4114;
   localparam int INCOMPRESSIBLE_BEATS = 293;
   localparam int INCOMPRESSIBLE_FIRST_OUT = 4119;
-  localparam int DRAIN_RUN = 11;
-  localparam int INCOMPRESSIBLE_SHARE = (INCOMPRESSIBLE_BEATS + DRAIN_RUN - 1) / DRAIN_RUN;
+  localparam int DRAIN_END_MARGIN = 1;
   localparam int INCOMPRESSIBLE_IDLE = 1;
   localparam int SCAN_CYCLES = 4107;
 
@@ -50,8 +66,9 @@ module cwe_top_tb;
   // A byte driven after ring edge e is taken at e+1. Passed on two cycles later, it is sampled here at e+3.
   localparam int RING_FORWARD_EDGES = 3;
 
+  // The arbiter run, the longest with its three phases, ends after about 78 us
   localparam int BUSY_LIMIT = 12000;
-  localparam real RUN_LIMIT_NS = 80000.0;
+  localparam real RUN_LIMIT_NS = 110000.0;
 
   localparam int WAITING = 0;
   localparam int LOADING = 1;
@@ -214,14 +231,18 @@ module cwe_top_tb;
   longint     block_offered [0:MAX_BLOCKS-1];
   longint     block_loaded [0:MAX_BLOCKS-1];
   longint     block_first_out [0:MAX_BLOCKS-1];
+  longint     block_data_out [0:MAX_BLOCKS-1];
   int         other_beats [0:MAX_BLOCKS-1];
-  int         shared_beats [0:MAX_BLOCKS-1];
+  int         scanning_beats [0:MAX_BLOCKS-1];
+  int         scanning_pairs [0:MAX_BLOCKS-1];
   bit         share_before_first [0:MAX_BLOCKS-1];
+  longint     block_begun [0:MAX_BLOCKS-1];
+  bit         start_waited [0:MAX_BLOCKS-1];
   int         tag_block [0:255];
   logic [7:0] egress_bytes [0:MAX_BLOCKS*MAX_EGRESS_BYTES-1];
   int         first_after_reset = 0;
   longint     previous_beat_cycle = -1;
-  int         previous_beat_block = -1;
+  bit         previous_beat_scanning = 1'b0;
   int         completed = 0;
   int         lost = 0;
   int         blocks_since_reset = 0;
@@ -479,7 +500,7 @@ module cwe_top_tb;
     decode_block(block, length);
   endtask
 
-  function automatic bit scanning(input int block, input longint cycle);
+  function automatic bit surely_scanning(input int block, input longint cycle);
     return cycle < block_loaded[block] + SCAN_CYCLES;
   endfunction
 
@@ -550,18 +571,24 @@ module cwe_top_tb;
     tail_wait[block] = 0;
     if (index == 0) begin
       block_first_out[block] = core_cycle;
-      share_before_first[block] = previous_beat_cycle == core_cycle - 1 && scanning(previous_beat_block, previous_beat_cycle);
+      share_before_first[block] = previous_beat_cycle == core_cycle - 1;
     end
-    previous_beat_cycle = core_cycle;
-    previous_beat_block = block;
+    if (index == last_data_beat(case_length(block))) begin
+      block_data_out[block] = core_cycle;
+    end
     for (int other = 0; other < block_total; other++) begin
       if (other != block && block_state[other] == IN_FLIGHT && block_beats[other] > 0) begin
         other_beats[other]++;
-        if (core_cycle >= block_loaded[block] + SCAN_CYCLES) begin
-          shared_beats[other]++;
+        if (surely_scanning(block, core_cycle)) begin
+          scanning_beats[other]++;
+          if (previous_beat_cycle == core_cycle - 1 && previous_beat_scanning) begin
+            scanning_pairs[other]++;
+          end
         end
       end
     end
+    previous_beat_cycle = core_cycle;
+    previous_beat_scanning = surely_scanning(block, core_cycle);
     if (egress_last && egress_policy == ALWAYS && case_length(block) == INCOMPRESSIBLE_LENGTH) begin
       check_drain(block);
     end
@@ -594,18 +621,18 @@ module cwe_top_tb;
     end
   endtask
 
-  // Start of a block against the one before, when both came in one stream. Lanes are idle in the first round after
-  // a reset.
+  // Start of a block against the one before, when both came in one stream. Lanes are idle in the first round after a
+  // reset.
   task automatic check_spacing(input int block);
     longint spacing;
-    if (block <= first_after_reset || block_state[block - 1] == LOST || block_offered[block] > block_loaded[block - 1]
-        || ingress_policy != ALWAYS) begin
+    if (block <= first_after_reset || block_state[block - 1] == LOST || !start_waited[block - 1]) begin
       return;
     end
-    spacing = block_loaded[block] - block_loaded[block - 1];
+    spacing = block_begun[block] - block_begun[block - 1];
     if (spacing < MIN_SPACING) begin
       fail($sformatf("block %0d started %0d cycles after block %0d", block, spacing, block - 1));
-    end else if (block < first_after_reset + NUM_LANES && spacing != IDLE_LANE_SPACING) begin
+    end else if (block < first_after_reset + NUM_LANES && ingress_policy == ALWAYS && block_offered[block] <= block_loaded[block - 1]
+                 && spacing != IDLE_LANE_SPACING) begin
       fail($sformatf("block %0d started %0d cycles after block %0d with idle lanes left, not %0d", block, spacing,
                      block - 1, IDLE_LANE_SPACING));
     end
@@ -613,19 +640,47 @@ module cwe_top_tb;
 
   task automatic check_drain(input int block);
     longint first_out;
+    longint late;
     longint idle;
-    int scanning_beats;
+    longint drain_cycles;
+    int previous;
+    int draining_beats;
     first_out = block_first_out[block] - block_loaded[block];
-    scanning_beats = other_beats[block] - shared_beats[block];
-    idle = core_cycle - block_first_out[block] + 1 - INCOMPRESSIBLE_BEATS - other_beats[block];
-    if (first_out != INCOMPRESSIBLE_FIRST_OUT && !(first_out == INCOMPRESSIBLE_FIRST_OUT + 1 && share_before_first[block])) begin
+    previous = -1;
+    late = 0;
+    for (int earlier = first_after_reset; earlier < block; earlier++) begin
+      if (block_data_out[earlier] > block_loaded[block] && block_data_out[earlier] < block_first_out[block]
+          && block_loaded[earlier] + SCAN_CYCLES <= block_begun[block] + 1
+          && block_data_out[earlier] - block_loaded[block] + DRAIN_END_MARGIN > late) begin
+        previous = earlier;
+        late = block_data_out[earlier] - block_loaded[block] + DRAIN_END_MARGIN;
+      end
+    end
+    drain_cycles = core_cycle - block_first_out[block] + 1;
+    draining_beats = INCOMPRESSIBLE_BEATS + other_beats[block] - scanning_beats[block];
+    idle = drain_cycles - INCOMPRESSIBLE_BEATS - other_beats[block];
+    if ($test$plusargs("verbose")) begin
+      $display("DRAIN block %0d first out %0d late %0d (block %0d), %0d cycles, %0d beats of other blocks, %0d of them scanning, %0d scanning pairs",
+               block, first_out, late, previous, drain_cycles, other_beats[block], scanning_beats[block], scanning_pairs[block]);
+    end
+    if (late == 0 && first_out != INCOMPRESSIBLE_FIRST_OUT
+        && !(first_out == INCOMPRESSIBLE_FIRST_OUT + 1 && share_before_first[block])) begin
       fail($sformatf("block %0d (tag %h) without a match sent its first egress beat %0d cycles after its last ingress beat, not %0d%s",
                      block, block_tag[block], first_out, INCOMPRESSIBLE_FIRST_OUT,
                      share_before_first[block] ? $sformatf(" or %0d", INCOMPRESSIBLE_FIRST_OUT + 1) : ""));
     end
-    if (scanning_beats > INCOMPRESSIBLE_SHARE) begin
-      fail($sformatf("block %0d (tag %h) without a match gave %0d egress cycles in its drain to scanning lanes, over %0d",
-                     block, block_tag[block], scanning_beats, INCOMPRESSIBLE_SHARE));
+    if (late != 0 && (first_out < INCOMPRESSIBLE_FIRST_OUT || first_out > INCOMPRESSIBLE_FIRST_OUT + late + share_before_first[block])) begin
+      fail($sformatf("block %0d (tag %h) without a match, loaded while block %0d was in flight, sent its first egress beat %0d cycles after its last ingress beat, not %0d to %0d",
+                     block, block_tag[block], previous, first_out, INCOMPRESSIBLE_FIRST_OUT,
+                     INCOMPRESSIBLE_FIRST_OUT + late + share_before_first[block]));
+    end
+    if (scanning_pairs[block] != 0) begin
+      fail($sformatf("block %0d (tag %h) without a match saw two scanning lanes' beats in a row %0d times in its drain",
+                     block, block_tag[block], scanning_pairs[block]));
+    end
+    if (scanning_beats[block] > draining_beats) begin
+      fail($sformatf("block %0d (tag %h) without a match gave %0d egress cycles of its %0d-cycle drain to scanning lanes, over the %0d beats of draining lanes",
+                     block, block_tag[block], scanning_beats[block], drain_cycles, draining_beats));
     end
     if (idle > INCOMPRESSIBLE_IDLE) begin
       fail($sformatf("block %0d (tag %h) without a match lost %0d egress cycles in its drain to idle cycles",
@@ -641,10 +696,13 @@ module cwe_top_tb;
       tag_block[block_tag[send_block]] = send_block;
       paused = 1'b0;
     end
+    if (send_beat == START_BEAT) begin
+      block_begun[send_block] = core_cycle;
+      check_spacing(send_block);
+    end
     send_beat++;
     if (send_beat == INGRESS_BEATS) begin
       block_loaded[send_block] = core_cycle;
-      check_spacing(send_block);
       block_state[send_block] = IN_FLIGHT;
       send_block++;
       send_beat = 0;
@@ -704,6 +762,9 @@ module cwe_top_tb;
         take_ingress_beat();
       end else if (ingress_valid) begin
         // The beat stays offered, unchanged, until it moves.
+        if (send_beat == START_BEAT && core_rst_n && core_low_edges == 0) begin
+          start_waited[send_block] = 1'b1;
+        end
       end else if (gap_cycles > 0) begin
         gap_cycles--;
       end
@@ -1035,9 +1096,13 @@ module cwe_top_tb;
       block_offered[block] = -1;
       block_loaded[block] = 0;
       block_first_out[block] = 0;
+      block_data_out[block] = -1;
       other_beats[block] = 0;
-      shared_beats[block] = 0;
+      scanning_beats[block] = 0;
+      scanning_pairs[block] = 0;
       share_before_first[block] = 1'b0;
+      block_begun[block] = 0;
+      start_waited[block] = 1'b0;
     end
     for (int tag = 0; tag < 256; tag++) begin
       tag_block[tag] = -1;
@@ -1047,6 +1112,7 @@ module cwe_top_tb;
   task automatic load_cases();
     string folder;
     folder = "tests/cases/top/";
+    void'($value$plusargs("cases=%s", folder));
     $readmemh({folder, case_set, "_ingress.hex"}, ingress_case);
     $readmemh({folder, case_set, "_compressed.hex"}, compressed_case);
     $readmemh({folder, case_set, "_blocks.hex"}, block_case);
@@ -1428,22 +1494,31 @@ module cwe_top_tb;
     end
   endtask
 
-  // Back-to-back blocks start in order, so eight consecutive starts are one block of each lane
-  task automatic check_lane_windows();
+  // Back-to-back blocks start in order, so a round of NUM_LANES starts gives each lane one block. A start here is the
+  // cycle in which the port takes the block's beat 0, as for the figure.
+  task automatic check_round_times();
     longint window;
     longint longest;
+    int longest_block;
     longest = 0;
+    longest_block = -1;
     for (int block = NUM_LANES; block + NUM_LANES < block_total; block++) begin
       window = block_start[block + NUM_LANES] - block_start[block];
       if (window > longest) begin
         longest = window;
+        longest_block = block;
       end
       if (window > CYCLES_PER_BLOCK_LIMIT) begin
         fail($sformatf("block %0d started %0d cycles after block %0d, over the bound of %0d for one lane's block",
                        block + NUM_LANES, window, block, CYCLES_PER_BLOCK_LIMIT));
       end
     end
-    $display("longest start-to-start time in one lane %0d cycles", longest);
+    if (longest_block < 0) begin
+      fail("too few blocks for a round after the first");
+      return;
+    end
+    $display("longest round at the ingress port %0d cycles, from block %0d to block %0d", longest, longest_block,
+             longest_block + NUM_LANES);
   endtask
 
   // Block A goes to lane 0 with the egress closed, and block B follows it into the same lane, which takes and finishes
@@ -1532,7 +1607,22 @@ module cwe_top_tb;
     load_cases();
     send_limit = block_total;
     wait_all_blocks();
-    check_lane_windows();
+    check_round_times();
+    close_phase();
+  endtask
+
+  // Blocks that close three runs of about 1,000 literals each, between blocks without a match. A run that meets the
+  // drains of other lanes stops its front until it has left.
+  task automatic run_literal_runs();
+    open_phase();
+    case_set = "literal_runs";
+    block_total = MAX_BLOCKS;
+    print_figure = 1'b1;
+    $display("literal runs: %0d blocks of case set %s", block_total, case_set);
+    load_cases();
+    send_limit = block_total;
+    wait_all_blocks();
+    check_round_times();
     close_phase();
   endtask
 
@@ -1623,30 +1713,36 @@ module cwe_top_tb;
       run_two_block_stall();
     end
 
-    open_phase();
-    select_run();
-    $display("test %s: %0d blocks of case set %s, core clock %0.3f ns", test_name, block_total, case_set, core_period);
-    load_cases();
-    if (test_name == "pi_errors") begin
-      run_pi_errors();
-    end else if (test_name == "core_reset") begin
-      run_core_reset();
-    end else if (test_name == "ring_reset") begin
-      run_ring_reset();
-    end else if (test_name == "ring") begin
-      run_ring();
-    end else if (test_name == "framing") begin
-      run_framing();
+    // The literal-run stream alone, for the project's lane-count runs
+    if (test_name == "literal_runs") begin
+      run_literal_runs();
     end else begin
-      send_limit = block_total;
-      wait_all_blocks();
+      open_phase();
+      select_run();
+      $display("test %s: %0d blocks of case set %s, core clock %0.3f ns", test_name, block_total, case_set, core_period);
+      load_cases();
+      if (test_name == "pi_errors") begin
+        run_pi_errors();
+      end else if (test_name == "core_reset") begin
+        run_core_reset();
+      end else if (test_name == "ring_reset") begin
+        run_ring_reset();
+      end else if (test_name == "ring") begin
+        run_ring();
+      end else if (test_name == "framing") begin
+        run_framing();
+      end else begin
+        send_limit = block_total;
+        wait_all_blocks();
+      end
+      close_phase();
     end
-    close_phase();
 
     if (test_name == "backpressure") begin
       run_slow_egress();
     end else if (test_name == "arbiter") begin
       run_alternating();
+      run_literal_runs();
     end
 
     if (error_count == 0) begin
