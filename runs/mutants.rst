@@ -191,3 +191,16 @@ lock,design,bench,coverage,mutants -j 4`` passed: bench 17 of 17 items, coverage
 and mutants 29 of 30 over all modules and 18 of 20 in control logic, with one mutant proved
 equivalent. The survivors are the three known above (10, 96, and the emitter's
 ``literal_high_empty[1]`` stuck at 1, now number 98), and none lies in the egress.
+
+After the loads under the drain (commit ``26a45d8``, benches of ``b958eed``), the lane's
+``signoff run signoff/cwe_lane.toml --only bench,coverage,mutants -j 3`` gave 28 of 30 and
+16 of 20, and the top's ``--only bench,coverage,mutants -j 4`` 30 of 30 and 18 of 20. The
+survivors are the known ones under new numbers: lane 23, 28 (was 27), 91, 93, 102 (was 104)
+and 106 (was 108, now at ``cwe_lane_emitter.sv:160``), and top 96 and 98 (the emitter's
+``literal_high_empty[1]``, now at line 266). Top 10 is gone, since the lane now latches its
+tags at the scan start and has no ``block_first`` output. In a drain the next block's load
+now takes two macros of each copy in its cycles, and the literal reads take the macros left
+free as before, so the "literal reads" argument above still holds: at worst a literal word
+comes a cycle later. Argument 108 (now 106) holds as written, since the FIFO still empties
+before a block ends and the lane passes through a cycle of LOAD, outside a block, between a
+drain and the next scan.

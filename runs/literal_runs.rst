@@ -1,0 +1,111 @@
+Literal-run streams: loads under the drain
+==========================================
+
+The egress change of ``ade11aa`` gave lanes still scanning one egress turn after every
+eleven drain beats. That mended the alternating dense stream, but not a stream in which
+blocks without a match alternate with blocks whose scans close long literal runs: bytes 0 to
+999, 1,300 to 2,299 and 2,600 to 3,599 random, with word text between and after them (case
+set ``literal_runs``, made by ``tests/cases/top/generate_literal_runs.py``). When such a run
+closes, its 1,000 literals leave the lane as 63 beats, and the text behind it closes a
+sequence every few positions. With a drain holding eleven of every twelve egress beats, the
+lane's emitter FIFO filled, its front stopped for most of the drain, and a literal-run block
+took up to 4,906 cycles in its lane.
+
+Cause
+-----
+
+The arbiter could not be tuned out of this. A block without a match had only about 40
+cycles to spare (260 of load, 4,107 of scan and 293 of drain, against 4,700), so its drain
+could give away at most about 40 beats, while a run of 63 beats that meets a drain needs
+most of them. Either the drain or the literal-run block went over the bound.
+
+Fix
+---
+
+The drain no longer has to be short, because the next block now loads under it (commit
+``26a45d8``). The emitter reads literals in rising address order, so every history word
+below its literal pointer has been read for the last time once the scan has ended. In the
+drain the lane raises ``in_ready`` while nine more beats fit below that point, takes every
+beat that arrives, and writes only the two macros of each copy that a beat needs, so the
+literal reads go on beside the load. The top takes a block's further beats only on its
+lane's registered ``in_ready``, and dispatch prefers idle lanes that are not draining. A block
+without a match now costs its lane about 4,380 cycles, and the egress lets draining and
+scanning lanes take turns by class. The specification (Lane, Cycle budget, Ingress, Egress)
+and the interface (Lane partition) give the rules.
+
+The lane bench's new run with a sender that samples ``in_ready`` six edges ahead found the
+first margin of eight beats one short: a load beat reached the word of the read point, and
+the lane's assertion stopped the run. The count of beats written lags the next beat by two,
+not one. Nine beats cover the six edges, and the top samples three edges ahead.
+
+Results
+-------
+
+``make check-egress-workloads`` (``scripts/egress_workloads.sh``) builds the top bench with a
+lane monitor bound into the top, and runs six streams of 40 blocks for each pattern and lane
+count. Longest time of one block in its lane, from its start to the start of the lane's next
+block, over the six streams:
+
+.. list-table::
+   :header-rows: 1
+
+   * - lanes
+     - blocks without a match
+     - RTL of ``d458606``
+     - RTL of ``26a45d8``
+   * - 8
+     - one in two
+     - 4,860 to 4,956, every stream over 4,700
+     - 4,475 to 4,637
+   * - 8
+     - one in four
+     - 4,662 to 4,700
+     - 4,527 to 4,590
+   * - 6
+     - one in two
+     - 4,656 to 4,754, three streams over
+     - 4,491 to 4,566
+   * - 6
+     - one in four
+     - 4,783 to 4,860, every stream over
+     - 4,519 to 4,558
+
+The old column comes from the same script pointed at the old RTL, the new one from
+``make check-egress-workloads`` at ``b958eed``. ``make check-egress-workloads-bad`` runs the
+old RTL on one stream and expects the failure (longest 4,906, 19 blocks over 4,700).
+
+Bench figures (steady-state cycles per block):
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - ``d458606``
+     - ``b958eed``
+   * - lane workload, random, dictionary
+     - 4,434, 4,626, 4,370
+     - 4,369, 4,378, 4,365
+   * - top workload, random, dictionary
+     - 4,659, 4,636, 4,378
+     - 4,396, 4,383, 4,369
+   * - top alternating and literal-run phases of ``arbiter``
+     - 4,659, not run
+     - 4,446, 4,500
+
+The lane bench has twelve runs (15 of 15 items pass), coverage 99.73% of lines and 99.71% of
+branches, mutants 28 of 30 and 16 of 20, the same survivors as before. The top bench has
+twelve runs (17 of 17 items pass), coverage 99.77% and 99.50%, mutants 30 of 30 and 18 of 20.
+
+Open points
+-----------
+
+- The sign-off bench may not look inside the top, so the lane of each block, the per-lane
+  time and the spacing of block starts at the lanes are checked only by the monitor of
+  ``make check-egress-workloads``. The bench judges the same rules from the ports: round
+  times, the alternation during drains of blocks without a match, and starts at the port.
+- No bench run makes a scan start late after a drain, so the bound on the first egress beat
+  of such a block is not exercised.
+- That no block passes 4,700 cycles is shown for these streams, not proved for any data. A
+  block with three long runs that each meet a drain comes closest; the worst seen is 4,637.
+- The lane and the top are being laid out again at this RTL; until then the signed databases
+  are those of ``ade11aa``.
