@@ -106,8 +106,10 @@ module cwe_lane_control (
         end
       end
       DRAIN: begin
-        if (emit_done && output_empty) begin
-          phase_next = (load_open_next || load_full_next) ? LOAD : IDLE;
+        if (emit_done && output_empty && (load_open_next || load_full_next)) begin
+          phase_next = LOAD;
+        end else if (emit_done && output_empty) begin
+          phase_next = IDLE;
         end
       end
       default: begin

@@ -62,7 +62,9 @@ module cwe_ingress_dispatch #(
   // The lane of a block's last beat, one, two and three cycles after the check stage
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      sent_last <= '{default: '0};
+      sent_last[0] <= '0;
+      sent_last[1] <= '0;
+      sent_last[2] <= '0;
     end else begin
       sent_last[0] <= beat_lane & {NUM_LANES{beat_valid & beat_last}};
       sent_last[1] <= sent_last[0];
