@@ -230,10 +230,12 @@ Power
      - the difference, with each lane at the 61.34 mW of its own run, as sign-off counts it
 
 The workload sends 32 blocks of mixed data with the ingress always offered and the egress always
-ready, and the top takes 4,659 cycles a block in each lane (top testbench at commit ``ade11aa``,
-run record "Egress: per-block state and the drain share").
-At 504.2 mW that is about 0.35 uJ for each 4 KB block. The SRAM views of the kit are typical
-only, so every figure that rests on them, power and IR drop included, is an estimate.
+ready, and the top takes 4,396 cycles a block in each lane (top testbench at commit ``b958eed``,
+run record "Literal-run streams: loads under the drain"). The power figures above come from
+the layout of the RTL of ``ade11aa``, whose lanes took 4,659 cycles a block. At 504.2 mW
+and 4,659 cycles a block that is about 0.35 uJ for each 4 KB block. The SRAM views of the kit
+are typical only, so every figure that rests on them, power and IR drop included, is an
+estimate.
 
 Lane views
 ----------

@@ -349,11 +349,13 @@ which it outlasts the load, and the worst blocks are those whose scan stalls:
 
 A block without a match never stalls its front, and its drain of 293 egress beats takes
 about 293 cycles with the egress to itself and at most about 590 when lanes still scanning
-take every other beat, so it ends within 4,107 + 590 = 4,697 cycles of its start even then.
-A block that closes a long literal run while the drains of other lanes hold the egress
-stops its front until the run has left: at one beat in two, a run of 1,000 literals (63
-beats) stops it for about 100 cycles, and a block with three such runs stays near 4,700
-cycles only if each of them meets a drain.
+take every other beat. The next block's load follows the drain's literal reads, so that
+load takes as long as the drain, and the block behind it stays within 590 + 4,107 = 4,697
+cycles even then. A block that closes a long literal run while the drains of other lanes
+hold the egress stops its front until the run has left: at one beat in two, a run of 1,000
+literals (63 beats) stops it for about 100 cycles. In the literal-run streams of the
+project's egress check (six streams each of eight and six lanes, one block without a match
+in two or in four), the longest block took 4,637 cycles in its lane.
 
 The SCAN time is the same for any data, as long as the front does not stall: with
 ``out_ready`` high, ``out_drain`` rises exactly 4,107 cycles after the edge that takes
