@@ -11,31 +11,29 @@ as a top level (`cwe_top`) that places a hardened lane partition (`cwe_lane`, 8 
 
 ![Placed top level: eight lanes in two rows of four, the spine between them with the top's cells, the north strip with the port registers, and the pins](runs/cwe_top_place.png)
 
-**Status: both levels have SIGNOFF PASS, and the project's own checks pass on the same
-databases. Release 1.0 has not been marked, because `make signoff` has not yet run in one go from a
-clean checkout.** The top, laid out again from synthesis after
-its RTL changed at commit `ade11aa` (the egress, below) and repaired by its ECO (`make top-eco`,
-database `eco`, run at commit `3a0e519`), has SIGNOFF PASS from `signoff run
-signoff/cwe_top.toml --release` on that database (30 checks, run at commit `53702a2`,
-`runs/cwe_top_egress_build.rst`, Release sign-off run). `make checks` passes every project check
-on both databases (commit `8a9c273`).
+**Status: the RTL changed at commit `26a45d8` (with a rewrite for Icarus at `becbe2c`): the
+next block now loads under the drain, and draining and scanning lanes take turns at the egress.
+It mends lanes that took up to 4,906 cycles a block on streams of literal-run blocks and blocks
+without a match (`runs/literal_runs.rst`). Both benches, coverage, mutants and the new
+literal-run check pass on it. Both levels are being laid out again at this RTL, and neither has
+been signed off on it yet. The databases with SIGNOFF PASS are those of the RTL of `ade11aa`,
+which no longer matches the RTL, so they are not signed off for it; their figures below are
+marked with that commit. Release 1.0 has not been marked.**
 
-- The lane on the frozen outline (139.212 x 116.370 um) has SIGNOFF PASS (setup +87.6 ps at SS,
-  hold +5.1 ps at FF), built at commit `4931010` (`runs/cwe_lane_route.rst`), and `signoff run
-  signoff/cwe_lane.toml --release` on that build passes too (29 checks, run at commit `2ddf197`).
-  Its RTL has not changed since. Rebuilt from a clean checkout at `ade11aa` (`make lane-final
-  lane-views`, 8 threads), it repeats that build, and `make signoff-lane NUM_CORES=3` on it gives
-  SIGNOFF PASS again (29 checks, setup +87.6 ps, hold +5.1 ps, 61.3 mW). The top uses its views.
-- The top's layout record is `runs/cwe_top_egress_build.rst`. The build routed to zero
-  violations before its ECO. The ECO's own detailed route reported 423 markers in the densest
-  rows of the spine, but sign-off's routing check, which runs the router's checker afresh on the
-  written database, finds none, and drc and lvs pass. A reroute around the markers
-  (`make top-eco-reroute`, variant `eco_route`, not read by sign-off) ended its first pass with
-  16,453 violations and was stopped.
-- Flat timing of both levels on these databases passes (`make check-flat-timing`): func setup
-  +8.2 ps at SS, hold +19.1 ps at SS and +0.3 ps at FF; shift hold +18.8 / +8.5 ps.
-- The hand-off views and reports of both levels were built from these databases at commit
-  `d2eb29d` (`runs/cwe_top_reports.rst`, `runs/cwe_lane_reports.rst`).
+- Layout at the new RTL: the lane, built at `4a52aa5`, ended with setup +107.1 ps at SS and
+  hold +5.9 ps at FF in the flow's final report, after the flow's SDC gave the history macros'
+  write pins 15 ps more hold margin (the first build, at `26a45d8`, ended with -3.5 ps there).
+  It is being built again from `becbe2c`, whose RTL text differs, and the top follows on its
+  views.
+- The lane at the RTL of `ade11aa` (139.212 x 116.370 um) has SIGNOFF PASS (setup +87.6 ps at SS,
+  hold +5.1 ps at FF, 29 checks in a release run, `runs/cwe_lane_route.rst`).
+- The top at the RTL of `ade11aa`, laid out from synthesis and repaired by its ECO (`make
+  top-eco`, database `eco`, run at commit `3a0e519`), has SIGNOFF PASS from `signoff run
+  signoff/cwe_top.toml --release` (30 checks, run at commit `53702a2`,
+  `runs/cwe_top_egress_build.rst`, Release sign-off run), and `make checks` passed every project
+  check on both databases (commit `8a9c273`). Flat timing there: func setup +8.2 ps at SS, hold
+  +19.1 ps at SS and +0.3 ps at FF; shift hold +18.8 / +8.5 ps. The hand-off views and reports of
+  both levels were built from those databases at commit `d2eb29d`.
 
 RTL freeze: the RTL is frozen at commit `3871b35`. From there on an RTL change needs a reason from
 a report, a review or a failing test, given in its commit. Since then the lane's assertions
@@ -45,14 +43,19 @@ by 108.5 ps at SS on them. The egress keeps each block's length, draining class 
 with the block, and gives lanes still scanning one turn after every eleven drain beats, with
 blocks started at least 320 cycles apart (commit `ade11aa`), because testbench runs returned a
 block with the next block's length and tag and lanes took up to 5,224 cycles a block
-(`runs/egress_blocks.rst`).
+(`runs/egress_blocks.rst`). The lane loads its next block under the drain, the egress classes
+alternate, the ingress honours the lane's `in_ready` within a block and dispatch prefers lanes
+that are not draining (commit `26a45d8`), because literal-run streams still took lanes up to
+4,906 cycles a block (`runs/literal_runs.rst`).
 
 Targets and results
 -------------------
 
-The lane's figures come from its `signoff` run on the build of commit `4931010`, the top's from
-its whole `signoff --release` run on the `eco` database (commit `53702a2`), unless the row names
-another run. The recorded figures of both are in `runs/signoff.csv`.
+The layout figures are those of the signed databases of the RTL of `ade11aa`: the lane's come
+from its `signoff` run on the build of commit `4931010`, the top's from its whole `signoff
+--release` run on the `eco` database (commit `53702a2`), unless the row names another run. The
+recorded figures of both are in `runs/signoff.csv`. The throughput, mutant and coverage rows are
+those of the current RTL.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -63,7 +66,7 @@ another run. The recorded figures of both are in `runs/signoff.csv`.
 | hold repair | (cell count) | 917 hold cells after the tree, 179 more at global route, 220 in the ECO | `runs/cwe_top_egress_build.rst` |
 | I/O budgets | 470 ps ingress and egress, 5 ns ring | met in both modes; the worst output path, `egress_valid`, has +126.7 ps at SS | `signoff` slack check, `make reports-top` |
 | routing, DRC, LVS | zero violations, clean | top: drc, lvs and routing pass (the router's checker run afresh finds no marker); wire 630,113 um | `signoff` |
-| throughput | at most 4,700 cycles per block | 4,659 (worst of workload 4,659, alternating 4,659, random 4,636, dictionary 4,378); longest time of one lane's block in the alternating run 4,659 | top testbench at `ade11aa`, `runs/egress_blocks.rst` |
+| throughput | at most 4,700 cycles per block | 4,500 (worst of workload 4,396, random 4,383, dictionary 4,369, alternating 4,446, literal-run 4,500); longest time of one block in its lane over 24 literal-run streams 4,637 | top testbench at `b958eed`, `make check-egress-workloads`, `runs/literal_runs.rst` |
 | hash to compare | at most 6 cycles | 5 for every position | `make check-latency` |
 | SLVT share | at most 28% per level | lane 8.4%; top 9.3% | `make check-slvt` on the signed databases |
 | lane outline | about 1:1.2, 52% start | 139.212 x 116.370 um (1.2 wide to 1 high), 52.16% start | `make check-lane-floorplan` |
@@ -74,48 +77,46 @@ another run. The recorded figures of both are in `runs/signoff.csv`.
 | IR drop | 1.0% lane, 2.0% top | lane 0.91% VDD, 0.80% VSS; top 1.82% VDD, 1.70% VSS (390 bump points a rail, worst inside lanes 7 and 4) | `signoff` ir check |
 | power | activity of the workload | lane 61.3 mW, top 504.2 mW with its lanes, at TT | `signoff` power check |
 | RTL comparison | every register paired and equal | top: `rtl` (7 of 7) and `equiv` (6 of 6) pass | `signoff` |
-| mutants, coverage | 26/30 and 14/20 caught, 90% lines and branches | lane 28/30, 16/20, 99.7%/99.7%; top 29/30, 18/20, 99.8%/99.5% | `runs/mutants.rst`, `signoff` coverage and mutants checks |
+| mutants, coverage | 26/30 and 14/20 caught, 90% lines and branches | lane 28/30, 16/20, 99.7%/99.7%; top 30/30, 18/20, 99.8%/99.5% | `runs/mutants.rst`, `signoff` coverage and mutants checks at `b958eed` |
 
 What is closed and what is open
 -------------------------------
 
 Closed: the specification and interface (`doc/`), the design review with the review of the new
-clocking plan, the reference model, the RTL of both levels (frozen), both self-checking
-testbenches with their runs (the top's `framing` run checks blocks whose framing disagrees with
-`ingress_first`), coverage and mutants in CI, the constraints of both modes, the lane from RTL to
-GDS with SIGNOFF PASS and a passing release run, the egress mend with its tests (commit
-`ade11aa`), the top from RTL to GDS on that RTL with SIGNOFF PASS in a release run, flat timing
-across both levels, the supply bump list generated from the bump pattern (`signoff/bumps.py`,
-`make check-bumps`), the hand-off views and reports of both levels by make from the signed
-databases (`runs/cwe_top_reports.rst`, `runs/cwe_lane_reports.rst`), and the project's own
-checks, which pass on those databases and each fail on a bad input (`make check-faults`; the top
-floorplan check's faults ran again at `8a9c273`). `signoff/pending` is empty.
+clocking plan, the reference model, the RTL of both levels, both self-checking testbenches with
+their runs (the top's `framing` run checks blocks whose framing disagrees with `ingress_first`),
+coverage and mutants in CI, the constraints of both modes, the mend of the literal-run streams
+with its tests (`make check-egress-workloads`, which fails on the RTL before it), the supply
+bump list generated from the bump pattern (`signoff/bumps.py`, `make check-bumps`), and the
+project's own checks, which each fail on a bad input (`make check-faults`). On the RTL of
+`ade11aa`: both levels from RTL to GDS with SIGNOFF PASS in release runs, flat timing across both
+levels, and the hand-off views and reports by make. `signoff/pending` is empty.
 
 Open:
 
-- `make signoff` in one go from a clean checkout has not run. Its stages and checks ran one by one
-  on the databases above, which were built from the committed files of `3a0e519`; the flow has
-  since gained only the reroute and netlist targets, the pinned thread counts and the side runs
-  of `make signoff`. From the stages' own times it takes about seven hours (lane 44 minutes, top
-  with its ECO 4 hours, of which the ECO's detailed route about 2, top sign-off 2 hours 6 minutes,
-  the lane's sign-off and the project's checks beside them). A run started on a fresh clone of `5bb7b3d`
-  rebuilt the lane with the same final DEF, SPEF and netlist as the signed lane, gave it SIGNOFF
-  PASS beside the top's build, and reached the top's global route with the same route guide as the
-  signed top; its later top stages had not ended when this README was written.
+- Layout and sign-off of both levels at the current RTL (`becbe2c`): the lane's build, its
+  sign-off, the top's build and ECO, the top's sign-off, the project's checks and the hand-off.
+  The lane's build at `4a52aa5` reached its final report (setup +107.1 ps, hold +5.9 ps at FF).
+- `make signoff` in one go from a clean checkout has not run to its end. From the stages' own
+  times it takes about seven hours. A run on a fresh clone of `5bb7b3d` rebuilt the lane of
+  `ade11aa` exactly and gave it SIGNOFF PASS, and reached the top's global route with the same
+  route guide as the signed top, before that session ended.
 - Release 1.0, which waits for that run.
 
-Known weaknesses: the limits of the egress checks listed in `runs/egress_blocks.rst` (the
-4,120-cycle first beat never occurs, and the rule that a lane is not granted in the cycle after
-its block's last beat is seen only in the two-block stall); the ECO's own detailed route ended
-with 423 markers in the densest rows of the spine, which a fresh run of the router's checker does
-not find in the written database, so the router's last report of that pass cannot be read as
-its result; hold at FF has 1.0 ps in hand at the top and 0.3 ps flat across both levels, so the
-lane's hold margin (+5.1 ps alone) is nearly used up across the hierarchy; setup at SS has 8.2 ps
-in hand, on the egress port's valid flag into the format stage; nine mutant survivors have no
-test that can reach them (`runs/mutants.rst`); in mode shift the project's timing reports
-(`make reports`) and the flat check leave out every register behind a clock gate, since OpenSTA passes no clock edge
-through a gate whose test enable is held at 1, so sign-off's shift figures are the ones that stand
-(`runs/cwe_top_reports.rst`).
+Known weaknesses: the sign-off bench may not look inside the top, so the time of each block in
+its lane and the spacing of block starts at the lanes are checked only by the lane monitor of
+`make check-egress-workloads`; no bench run starts a scan late after a drain, so the bound on such
+a block's first egress beat is not exercised; that no block passes 4,700 cycles is shown for the
+streams run, not proved for any data (the closest, 4,637 cycles, is a block with three long
+literal runs); the lane keeps its hold at the history macros' write pins only through a repair
+margin in the flow's SDC; the limits of the egress checks listed in `runs/egress_blocks.rst`;
+nine mutant survivors at the two levels have no test that can reach them (`runs/mutants.rst`); in
+mode shift the project's timing reports (`make reports`) and the flat check leave out every
+register behind a clock gate, since OpenSTA passes no clock edge through a gate whose test
+enable is held at 1, so sign-off's shift figures are the ones that stand
+(`runs/cwe_top_reports.rst`). On the layout of `ade11aa`: the ECO's own detailed route ended
+with 423 markers that a fresh run of the router's checker does not find; hold at FF had 1.0 ps
+in hand at the top and 0.3 ps flat; setup at SS 8.2 ps.
 
 Building and testing
 --------------------
@@ -131,7 +132,7 @@ KLayout. `build/` holds every generated file.
 | `make top-final` | the top to GDS, on the lane's views |
 | `make top-eco` | scripted repair on the routed top (`eco`), rerouting only the nets that it changes, written with its final report and GDS; its database is the one that sign-off, the checks and the hand-off read. `top-eco-2` and `top-eco-3` run a further pass from the one before, for a build whose first pass leaves misses (they last ran at commit `3b9c16e`, on the layout of the RTL before `ade11aa`); `make top-eco-reroute` reroutes the first pass's database around the markers that its route left (variant `eco_route`, not read by sign-off); `make top-signed-netlist` writes the signed database's netlist and SPEF again where its final report did not leave them |
 | `make handoff`, `make reports` | the hand-off views of both levels (GDS, abstract, Liberty at SS, TT and FF, netlist, SPEF, SDC of each mode, the top's stand-alone SDCs and pin order file) in `build/handoff`, and timing and IR reports in `build/reports` |
-| `make checks`, `make check-faults` | the project's own checks on the final databases (floorplans, scan shift, four-state, latency, SLVT, flat timing, memory, bumps), and each on a bad input that must fail |
+| `make checks`, `make check-faults` | the project's own checks on the final databases (floorplans, scan shift, four-state, latency, SLVT, flat timing, memory, bumps, literal-run streams), and each on a bad input that must fail |
 | `make signoff NUM_CORES=11` | every level from a clean checkout to GDS and the top's ECO, then `signoff run` on both levels and the project's checks; the lane's sign-off runs beside the top's build and the project's checks beside the top's sign-off, at 3 threads each (`SIGNOFF_SIDE_CORES`) |
 
 The layout stages run at a fixed thread count, 8 for the lane and 12 for the top (`LANE_NUM_CORES`,
