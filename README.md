@@ -110,7 +110,7 @@ a block's first egress beat is not exercised; that no block passes 4,700 cycles 
 streams run, not proved for any data (the closest, 4,637 cycles, is a block with three long
 literal runs); the lane keeps its hold at the history macros' write pins only through a repair
 margin in the flow's SDC; the limits of the egress checks listed in `runs/egress_blocks.rst`;
-nine mutant survivors at the two levels have no test that can reach them (`runs/mutants.rst`); in
+eight mutant survivors at the two levels have no test that can reach them (`runs/mutants.rst`); in
 mode shift the project's timing reports (`make reports`) and the flat check leave out every
 register behind a clock gate, since OpenSTA passes no clock edge through a gate whose test
 enable is held at 1, so sign-off's shift figures are the ones that stand
