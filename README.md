@@ -20,11 +20,11 @@ been signed off on it yet. The databases with SIGNOFF PASS are those of the RTL 
 which no longer matches the RTL, so they are not signed off for it; their figures below are
 marked with that commit. Release 1.0 has not been marked.**
 
-- Layout at the new RTL: the lane, built at `4a52aa5`, ended with setup +107.1 ps at SS and
-  hold +5.9 ps at FF in the flow's final report, after the flow's SDC gave the history macros'
-  write pins 15 ps more hold margin (the first build, at `26a45d8`, ended with -3.5 ps there).
-  It is being built again from `becbe2c`, whose RTL text differs, and the top follows on its
-  views.
+- Layout at the new RTL: the lane, built at `4a52aa5`, ends with setup +93 ps at SS and hold
+  +11 ps at FF under the functional constraints (`make lane-final-report`), after the flow's SDC
+  gave the history macros' write pins 15 ps more hold repair margin (the first build, at
+  `26a45d8`, ended with -3.5 ps there). It is being built again from `becbe2c`, whose RTL text
+  differs, and the top follows on its views.
 - The lane at the RTL of `ade11aa` (139.212 x 116.370 um) has SIGNOFF PASS (setup +87.6 ps at SS,
   hold +5.1 ps at FF, 29 checks in a release run, `runs/cwe_lane_route.rst`).
 - The top at the RTL of `ade11aa`, laid out from synthesis and repaired by its ECO (`make
@@ -96,7 +96,7 @@ Open:
 
 - Layout and sign-off of both levels at the current RTL (`becbe2c`): the lane's build, its
   sign-off, the top's build and ECO, the top's sign-off, the project's checks and the hand-off.
-  The lane's build at `4a52aa5` reached its final report (setup +107.1 ps, hold +5.9 ps at FF).
+  The lane's build at `4a52aa5` reached its final report (setup +93 ps, hold +11 ps at FF).
 - `make signoff` in one go from a clean checkout has not run to its end. From the stages' own
   times it takes about seven hours. A run on a fresh clone of `5bb7b3d` rebuilt the lane of
   `ade11aa` exactly and gave it SIGNOFF PASS, and reached the top's global route with the same
