@@ -436,3 +436,36 @@ uncertainty, hold at the worst of SS and FF; a dash means the stage did not meas
      - -
      - top 9.3% SLVT
      - ``cwe_top_egress_build.rst``
+   * - lane at the RTL of the loads under the drain
+     - lane
+     - ``26a45d8``
+     - final report
+     - +0.1232
+     - 0
+     - -0.0035 at FF
+     - -
+     - -
+     - -
+     - ``literal_runs.rst``
+   * - lane with 15 ps more hold margin at the macros' write pins
+     - lane
+     - ``4a52aa5``
+     - final report (functional constraints)
+     - +0.093
+     - 0
+     - +0.011 at FF
+     - -
+     - -
+     - 5,016.6 (39,980 cells)
+     - ``literal_runs.rst``
+   * - top placement on that first lane's views, 3 threads
+     - top
+     - ``26a45d8``
+     - global and detailed placement
+     - -0.2998 (ideal clocks)
+     - -21.79
+     - +0.0109 (ideal clocks)
+     - -
+     - -
+     - 26,184 top cells
+     - ``literal_runs.rst``

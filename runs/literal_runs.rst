@@ -96,6 +96,30 @@ The lane bench has twelve runs (15 of 15 items pass), coverage 99.73% of lines a
 branches, mutants 28 of 30 and 16 of 20, the same survivors as before. The top bench has
 twelve runs (17 of 17 items pass), coverage 99.77% and 99.50%, mutants 30 of 30 and 18 of 20.
 
+Layout
+------
+
+The lane was laid out at ``26a45d8`` (``make lane-final lane-views``, 8 threads). Its final
+report gave setup +123.2 ps at SS but hold -3.5 ps at FF, on copy 0 macro 2's write data::
+
+   u_load.load_data[33] -> u_history.g_copy[0].g_macro[2].u_bank.u_macro/wd_in[33]
+   clock at the register 0.113 ns, at the macro 0.156 ns, library hold time 0.050 ns
+   -0.004   slack (VIOLATED)
+
+Nine endpoints were under 8 ps, all of them the history macros' write pins. The global route's
+repair had left every endpoint at 15 ps or more on its estimate, so detailed routing took up to
+19 ps from these paths. The flow's SDC now gives the history macros' clock pins 23 ps of hold
+uncertainty (8 ps of the clock's and 15 more), which makes repair work to 15 ps more on these
+paths and nowhere else (``4a52aa5``). Sign-off reads its own SDC. The rebuild's final report,
+with the functional constraints, gives setup +93 ps at SS and hold +11 ps at FF, with 39,980
+cells (5,016.6 um2).
+
+A placement of the top at 3 threads on that first lane's views showed setup -299.8 ps before
+the clock tree (-117.4 ps at the same stage of the signed top). The worst path runs from an
+egress lane's ``hold_valid`` through a chain of 15 slew buffers (about 510 ps) into the format
+stage, a repair artefact of that placement rather than of the new arbiter, whose logic depth
+is that of the old one. The top's real build runs at its pinned 12 threads.
+
 Open points
 -----------
 
