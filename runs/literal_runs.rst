@@ -117,8 +117,9 @@ cells (5,016.6 um2).
 A placement of the top at 3 threads on that first lane's views showed setup -299.8 ps before
 the clock tree (-117.4 ps at the same stage of the signed top). The worst path runs from an
 egress lane's ``hold_valid`` through a chain of 15 slew buffers (about 510 ps) into the format
-stage, a repair artefact of that placement rather than of the new arbiter, whose logic depth
-is that of the old one. The top's real build runs at its pinned 12 threads.
+stage. Most of that path's delay is the chain that placement's repair left on one net, not
+the arbiter's logic, which has the depth of the old one. Whether the build at the pinned 12
+threads gets the same chain is seen at its placement.
 
 Open points
 -----------
