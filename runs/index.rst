@@ -469,3 +469,14 @@ uncertainty, hold at the worst of SS and FF; a dash means the stage did not meas
      - -
      - 26,184 top cells
      - ``literal_runs.rst``
+   * - lane rebuilt from an empty build folder at the RTL of ``becbe2c``, and its sign-off
+     - lane
+     - ``6b6e53b``
+     - ``make lane-final lane-views``, ``signoff run --record``: SIGNOFF PASS, 28 checks
+     - +0.1658
+     - 0
+     - +0.0102 at FF
+     - -
+     - 0 (drc, lvs and routing pass)
+     - 5,011.1 (39,912 cells)
+     - ``literal_runs.rst``

@@ -114,6 +114,18 @@ paths and nowhere else (``4a52aa5``). Sign-off reads its own SDC. The rebuild's 
 with the functional constraints, gives setup +93 ps at SS and hold +11 ps at FF, with 39,980
 cells (5,016.6 um2).
 
+The lane was built again from ``becbe2c``, whose RTL text differs, in an empty build folder
+(``make lane-final lane-views``, 8 threads, 43 minutes, run from ``6b6e53b``). Its final report
+under the functional constraints gives setup +165.8 ps at SS and hold +10.2 ps at FF, with
+39,912 cells (5,011.1 um2, 7.4% SLVT). ``signoff run signoff/cwe_lane.toml -j 3 --record`` on it
+gives SIGNOFF PASS (28 checks; frozen, antenna, rebuilt, levels and faults not applicable,
+record written): setup +165.8 ps at SS (``u_front.position[4]`` to ``u_front.s1_bucket[5]``),
+hold +10.2 ps at FF, port registers within 13.1 ps of the mean (limit 58.8), worst slew
+240.6 ps of 320, IR 0.91% VDD and 0.80% VSS, 61.5 mW on the workload at TT, routing 0
+violations, drc and lvs pass. The first sign-off run in ``make signoff`` failed only its record
+check, since ``runs/signoff.csv`` still held the figures of the lane of ``ade11aa`` (setup
++87.6 ps); the run with ``--record`` wrote the new ones.
+
 A placement of the top at 3 threads on that first lane's views showed setup -299.8 ps before
 the clock tree (-117.4 ps at the same stage of the signed top). The worst path runs from an
 egress lane's ``hold_valid`` through a chain of 15 slew buffers (about 510 ps) into the format
