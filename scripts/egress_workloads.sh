@@ -35,7 +35,8 @@ for lanes in $lane_counts; do
 
   objects=$work/obj_$lanes
   rm -rf "$objects"
-  if ! verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+  # Verilator's --build runs $MAKE, which a calling make may have set with arguments
+  if ! MAKE=make verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
       -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique \
       --cc --main --exe --build -j 4 --Mdir "$objects" --prefix Vbench --top-module cwe_top_tb -o bench \
       -DCWE_BENCH_LANES="$lanes" -I"$root/tb/top" \
