@@ -133,6 +133,37 @@ stage. Most of that path's delay is the chain that placement's repair left on on
 the arbiter's logic, which has the depth of the old one. Whether the build at the pinned 12
 threads gets the same chain is seen at its placement.
 
+The top was then built on the new lane's views inside ``make signoff NUM_CORES=11`` (run from
+``6b6e53b`` in an empty build folder, 12 layout threads), which also ran the lane's sign-off
+beside it. At the pinned 12 threads placement did not make that chain. Its stages:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - figures
+   * - placement (``make top-report``)
+     - setup -169.4 ps at SS with ideal clocks, worst ``u_ingress.u_port.count[1]`` and the
+       ingress port's clock gate enables; hold +10.9 ps; 25,397 top cells, 7.9% SLVT
+   * - clock tree and its repair
+     - setup from -320.1 to -1.8 ps (92 cells resized, 63 buffers), 1,177 hold buffers; port
+       registers within 27.3 ps of the mean (622.2 ps) at SS, 46.1 ps at FF
+   * - global route and its repair
+     - no overflow (15.71% usage), setup +8.3 ps against the 20 ps margin (4 endpoints inside
+       it), 261 hold buffers; the taps read 662.8 to 772.9 ps at SS, column 2 latest, and the
+       tap balance lifted the others to it (mean at the port registers 774.7 ps, one register
+       69.9 ps late, which no tap delay moves)
+   * - detailed route
+     - 0 violations, 644,264 um, 85 minutes
+   * - extracted, before the ECO
+     - setup -64.9 ps at SS (``u_egress.u_format.stage1_data[39]``), hold -63.5 ps at SS on the
+       ring node's input registers (``ring_in`` against a ring tree of about 794 ps), -16.0 ps
+       at FF
+   * - ECO (``make top-eco``, database ``eco``)
+     - port registers at SS: mean 660.5 ps, worst 47.1 ps off, 21 delay buffers; 2 nets of 17
+       slew misses on the upper layers; 25 setup buffers, 141 cells resized; 378 cells new,
+       resized or moved; one DRT-1231 stop, retried
+
 Open points
 -----------
 
@@ -144,5 +175,10 @@ Open points
   of such a block is not exercised.
 - That no block passes 4,700 cycles is shown for these streams, not proved for any data. A
   block with three long runs that each meet a drain comes closest; the worst seen is 4,637.
-- The lane and the top are being laid out again at this RTL; until then the signed databases
-  are those of ``ade11aa``.
+- The top's ECO and sign-off at this RTL are open; the lane has SIGNOFF PASS on it.
+- ``make check-egress-workloads`` did not build its bench when run as ``make signoff`` runs the
+  checks (``MAKE="make NUM_CORES=3"``): Verilator's ``--build`` ran that whole string as its
+  make command and exited with 127. The script now gives Verilator plain ``make``
+  (``ac4851c``); the same call then passed (longest lane time 4,637 cycles), and
+  ``check-egress-workloads-bad`` still fails on ``d458606`` as intended (4,906 cycles, 19 blocks
+  over).

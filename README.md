@@ -14,26 +14,23 @@ as a top level (`cwe_top`) that places a hardened lane partition (`cwe_lane`, 8 
 **Status: the RTL changed at commit `26a45d8` (with a rewrite for Icarus at `becbe2c`): the
 next block now loads under the drain, and draining and scanning lanes take turns at the egress.
 It mends lanes that took up to 4,906 cycles a block on streams of literal-run blocks and blocks
-without a match (`runs/literal_runs.rst`). Both benches, coverage, mutants and the new
-literal-run check pass on it. Both levels are being laid out again at this RTL, and neither has
-been signed off on it yet. The databases with SIGNOFF PASS are those of the RTL of `ade11aa`,
-which no longer matches the RTL, so they are not signed off for it; their figures below are
-marked with that commit. Release 1.0 has not been marked.**
+without a match (`runs/literal_runs.rst`). Both benches, coverage, mutants and the literal-run
+check pass on it. Both levels were laid out again at this RTL from an empty build folder, in
+one `make signoff NUM_CORES=11` run from commit `6b6e53b`. The lane has SIGNOFF PASS on it. The
+top's build ran to its routed and extracted database; its ECO and sign-off follow, and this
+README gives the top's sign-off as open until that run has passed. Release
+1.0 has not been marked.**
 
-- Layout at the new RTL: the lane, built at `4a52aa5`, ends with setup +93 ps at SS and hold
-  +11 ps at FF under the functional constraints (`make lane-final-report`), after the flow's SDC
-  gave the history macros' write pins 15 ps more hold repair margin (the first build, at
-  `26a45d8`, ended with -3.5 ps there). It is being built again from `becbe2c`, whose RTL text
-  differs, and the top follows on its views.
-- The lane at the RTL of `ade11aa` (139.212 x 116.370 um) has SIGNOFF PASS (setup +87.6 ps at SS,
-  hold +5.1 ps at FF, 29 checks in a release run, `runs/cwe_lane_route.rst`).
-- The top at the RTL of `ade11aa`, laid out from synthesis and repaired by its ECO (`make
-  top-eco`, database `eco`, run at commit `3a0e519`), has SIGNOFF PASS from `signoff run
-  signoff/cwe_top.toml --release` (30 checks, run at commit `53702a2`,
-  `runs/cwe_top_egress_build.rst`, Release sign-off run), and `make checks` passed every project
-  check on both databases (commit `8a9c273`). Flat timing there: func setup +8.2 ps at SS, hold
-  +19.1 ps at SS and +0.3 ps at FF; shift hold +18.8 / +8.5 ps. The hand-off views and reports of
-  both levels were built from those databases at commit `d2eb29d`.
+- The lane at the current RTL (139.212 x 116.370 um) has SIGNOFF PASS from `signoff run
+  signoff/cwe_lane.toml -j 3 --record` (28 checks): setup +165.8 ps at SS, hold +10.2 ps at FF,
+  IR 0.91% VDD, 61.5 mW (`runs/literal_runs.rst`, Layout).
+- The top at the current RTL: placement, tree, global route (no overflow) and detailed route
+  (0 violations) ran in `make signoff`; before its ECO the extracted top had setup -64.9 ps and
+  hold -63.5 ps at SS, which the ECO (`make top-eco`, database `eco`) repairs. The stages'
+  figures are in `runs/literal_runs.rst` (Layout).
+- The databases of the RTL of `ade11aa` (both with SIGNOFF PASS, top `--release` at commit
+  `53702a2`) are no longer the RTL's, so they are not signed off for it. The layout rows of the
+  table below that name `ade11aa` are theirs.
 
 RTL freeze: the RTL is frozen at commit `3871b35`. From there on an RTL change needs a reason from
 a report, a review or a failing test, given in its commit. Since then the lane's assertions
@@ -94,13 +91,15 @@ levels, and the hand-off views and reports by make. `signoff/pending` is empty.
 
 Open:
 
-- Layout and sign-off of both levels at the current RTL (`becbe2c`): the lane's build, its
-  sign-off, the top's build and ECO, the top's sign-off, the project's checks and the hand-off.
-  The lane's build at `4a52aa5` reached its final report (setup +93 ps, hold +11 ps at FF).
-- `make signoff` in one go from a clean checkout has not run to its end. From the stages' own
-  times it takes about seven hours. A run on a fresh clone of `5bb7b3d` rebuilt the lane of
-  `ade11aa` exactly and gave it SIGNOFF PASS, and reached the top's global route with the same
-  route guide as the signed top, before that session ended.
+- The top's ECO and sign-off at the current RTL, and the project's checks and the hand-off on
+  the new databases. The lane has SIGNOFF PASS at this RTL; the top's build reached its routed
+  and extracted database.
+- `make signoff` in one go from a clean checkout, with the figures of the current RTL on
+  record: the run from `6b6e53b` built both levels from an empty build folder and gave the
+  lane SIGNOFF PASS except its record check, which still held the lane of `ade11aa`; the
+  lane's figures were then recorded by a run with `--record`. The literal-run check failed
+  when run with the same make arguments beside it (Verilator's build ran make with the
+  caller's arguments); it is mended at `ac4851c`, before that run reached its checks.
 - Release 1.0, which waits for that run.
 
 Known weaknesses: the sign-off bench may not look inside the top, so the time of each block in
