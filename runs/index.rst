@@ -480,3 +480,25 @@ uncertainty, hold at the worst of SS and FF; a dash means the stage did not meas
      - 0 (drc, lvs and routing pass)
      - 5,011.1 (39,912 cells)
      - ``literal_runs.rst``
+   * - top at the RTL of ``becbe2c``, built in ``make signoff`` from an empty build folder
+     - top
+     - ``6b6e53b``
+     - detailed route and final report (before the ECO)
+     - -0.0649
+     - -1.669
+     - -0.0635 at SS (ring inputs), -0.0160 at FF
+     - 0
+     - 0 (router), 644,264 um
+     - -
+     - ``literal_runs.rst``
+   * - the ECO on that top (``make top-eco``, database ``eco``)
+     - top
+     - ``6b6e53b``
+     - ECO, final report (extracted)
+     - +0.0254
+     - 0
+     - -0.0026 at SS (one scan shift path), +0.0092 at FF
+     - -
+     - 3,512 router markers in the spine
+     - -
+     - ``literal_runs.rst``

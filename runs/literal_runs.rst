@@ -162,7 +162,31 @@ beside it. At the pinned 12 threads placement did not make that chain. Its stage
    * - ECO (``make top-eco``, database ``eco``)
      - port registers at SS: mean 660.5 ps, worst 47.1 ps off, 21 delay buffers; 2 nets of 17
        slew misses on the upper layers; 25 setup buffers, 141 cells resized; 378 cells new,
-       resized or moved; one DRT-1231 stop, retried
+       resized or moved; one DRT-1231 stop, retried after destroying the wires of 305 nets
+   * - ECO's detailed route
+     - 3,512 markers in the router's own report after its 64 passes (1,866 shorts, 1,148
+       end-of-line keep-outs, 250 spacing), all in the spine's rows (y 135 to 162 um); it stood
+       at 3,512 from about its tenth pass
+   * - ECO's final report (extracted)
+     - setup +25.4 ps at SS, +211.3 ps at FF; hold -2.6 ps at SS on one endpoint,
+       ``u_ingress.u_port.pin_ref_tag[15]`` SI (a scan shift path, which the flow's SDC times
+       with ``scan_en`` free), next worst +10.1 ps; hold +9.2 ps at FF
+
+The markers of the ECO's route need not be wires of the database. The first of them, a short
+between ``g_lane[0].u_queue.push_ref_tag[10]`` and ``[17]`` on M2 at y = 161.640 um, lies on
+the wire of ``[17]`` (M2 at y = 161.649 um from x = 55.773 to 97.389 um), while the final DEF
+routes ``[10]`` on M2 at y = 161.541 and 161.775 um there, three and four tracks away. The
+earlier ECO of ``ade11aa`` ended with 423 such markers after its DRT-1231 retry, and sign-off's
+routing check, which runs the router's checker afresh, found none of them. Whether that holds
+here is read from the top's sign-off run.
+
+The placement picture (``runs/cwe_top_place.png``) shows the spine's cells packed around its
+middle and right half, under column 2's clock tap, which drives the most registers (969 and
+2,632 behind gates). On the global route's parasitics that tap came out about 100 ps after
+the others, against about 40 ps in earlier builds, and the tap balance lifts every tap to the
+latest, so the tree's mean at the port registers read 774.7 ps there. The extracted ECO
+database reads 660.5 ps, 10.5 ps over the specification's target of 600 ps allowed to rise by
+50 (Clocking); the signed top of ``ade11aa`` read 571.8 ps.
 
 Open points
 -----------
