@@ -78,6 +78,15 @@ while {[llength $nets]} {
   }
 }
 
+# The ECO marks nets that it leaves out of its repair as dont_touch, and the database keeps the
+# mark; odb refuses to disconnect a pin from such a net (ODB-0372). This copy is only written out
+# as the shift view's netlist, so the marks go.
+foreach net [$block getNets] {
+  if {[$net isDoNotTouch]} {
+    $net setDoNotTouch 0
+  }
+}
+
 set total 0
 foreach inst [$block getInsts] {
   incr total
