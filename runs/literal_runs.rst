@@ -188,6 +188,25 @@ latest, so the tree's mean at the port registers read 774.7 ps there. The extrac
 database reads 660.5 ps, 10.5 ps over the specification's target of 600 ps allowed to rise by
 50 (Clocking); the signed top of ``ade11aa`` read 571.8 ps.
 
+The project's checks ran beside the top's sign-off in ``make signoff`` on the ``eco``
+database (``build/signoff/logs``): lane and top floorplans, four-state, latency, SLVT (top
+8.2%), memory, bumps and the literal-run streams (longest lane time 4,637 cycles) pass. Two
+failed:
+
+- ``check-flat-timing``: func setup +25.4 ps at SS, hold -2.6 ps at SS on the same scan input,
+  ``u_ingress.u_port.pin_ref_tag[15]`` SI, which OpenSTA times with ``scan_en`` held at 0 as
+  well; hold +6.9 ps at FF; shift hold -2.6 ps at SS and +7.9 ps at FF.
+- ``check-scan``: the top's shift view stopped with ODB-0372, since its netlist copy removes a
+  cell on net ``_17791_``, which the ECO left out of its repair (RSZ-0074) with a dont_touch
+  mark that the database keeps. The copy now drops those marks (``bdf336d``); the check then
+  passed: 16 chains of 46,492 flops, 8,750 shift cycles, and the lane's 2 chains.
+
+The top's own sign-off in ``make signoff`` was stopped as it started and run again with
+``--record`` (``signoff run signoff/cwe_top.toml -j 12 --record``), so that the new layout's
+figures are written. A second ECO pass on the ``eco`` database for the one hold path
+(``make top-eco-2 TOP_ECO2_SETUP_MARGIN=20``: setup is +25.4 ps, so the second pass's stock
+60 ps margin would reopen hundreds of paths that meet) runs beside it.
+
 Open points
 -----------
 

@@ -17,17 +17,21 @@ It mends lanes that took up to 4,906 cycles a block on streams of literal-run bl
 without a match (`runs/literal_runs.rst`). Both benches, coverage, mutants and the literal-run
 check pass on it. Both levels were laid out again at this RTL from an empty build folder, in
 one `make signoff NUM_CORES=11` run from commit `6b6e53b`. The lane has SIGNOFF PASS on it. The
-top's build ran to its routed and extracted database; its ECO and sign-off follow, and this
-README gives the top's sign-off as open until that run has passed. Release
-1.0 has not been marked.**
+top is not signed off at this RTL: after its first ECO pass one scan input misses hold by
+2.6 ps at SS, and the flat timing check fails on it. The databases with SIGNOFF PASS for the
+top are those of the RTL of `ade11aa`, which no longer matches the RTL. Release 1.0 has not
+been marked.**
 
 - The lane at the current RTL (139.212 x 116.370 um) has SIGNOFF PASS from `signoff run
   signoff/cwe_lane.toml -j 3 --record` (28 checks): setup +165.8 ps at SS, hold +10.2 ps at FF,
-  IR 0.91% VDD, 61.5 mW (`runs/literal_runs.rst`, Layout).
-- The top at the current RTL: placement, tree, global route (no overflow) and detailed route
-  (0 violations) ran in `make signoff`; before its ECO the extracted top had setup -64.9 ps and
-  hold -63.5 ps at SS, which the ECO (`make top-eco`, database `eco`) repairs. The stages'
-  figures are in `runs/literal_runs.rst` (Layout).
+  IR 0.91% VDD, 61.5 mW, 7.4% SLVT (`runs/literal_runs.rst`, Layout).
+- The top at the current RTL, built in `make signoff`: global route without overflow, detailed
+  route with 0 violations; extracted before the ECO, setup -64.9 ps and hold -63.5 ps at SS.
+  After the first ECO pass (`make top-eco`, database `eco`): setup +25.4 ps at SS, hold -2.6 ps
+  at SS on `u_ingress.u_port.pin_ref_tag[15]` SI and +9.2 ps at FF, mean clock insertion at the
+  port registers 660.5 ps at SS; the pass's detailed route left 3,512 markers in its own report.
+  A second pass for the hold path (`make top-eco-2 TOP_ECO2_SETUP_MARGIN=20`) and the top's
+  sign-off on the first pass's database are recorded in `runs/literal_runs.rst` (Layout).
 - The databases of the RTL of `ade11aa` (both with SIGNOFF PASS, top `--release` at commit
   `53702a2`) are no longer the RTL's, so they are not signed off for it. The layout rows of the
   table below that name `ade11aa` are theirs.
@@ -91,15 +95,19 @@ levels, and the hand-off views and reports by make. `signoff/pending` is empty.
 
 Open:
 
-- The top's ECO and sign-off at the current RTL, and the project's checks and the hand-off on
-  the new databases. The lane has SIGNOFF PASS at this RTL; the top's build reached its routed
-  and extracted database.
+- The top at the current RTL: the hold path that the first ECO pass leaves (-2.6 ps at SS), a
+  pass that mends it, the top's sign-off on the result, the flat timing check, and the
+  hand-off views and reports from the new databases. The top's flow is to run both ECO passes
+  in `make top-eco` once the second pass has been shown to close. The mean clock insertion at
+  the port registers, 660.5 ps at SS, is 10.5 ps over the specification's 650 ps.
 - `make signoff` in one go from a clean checkout, with the figures of the current RTL on
   record: the run from `6b6e53b` built both levels from an empty build folder and gave the
   lane SIGNOFF PASS except its record check, which still held the lane of `ade11aa`; the
   lane's figures were then recorded by a run with `--record`. The literal-run check failed
   when run with the same make arguments beside it (Verilator's build ran make with the
-  caller's arguments); it is mended at `ac4851c`, before that run reached its checks.
+  caller's arguments); it is mended at `ac4851c`, before that run reached its checks. In that
+  run the scan check stopped on the new top (ODB-0372 on a net that the ECO marks dont_touch);
+  mended at `bdf336d`, it passes on the `eco` database (16 chains, 8,750 shift cycles).
 - Release 1.0, which waits for that run.
 
 Known weaknesses: the sign-off bench may not look inside the top, so the time of each block in
