@@ -502,3 +502,14 @@ uncertainty, hold at the worst of SS and FF; a dash means the stage did not meas
      - 3,512 router markers in the spine
      - -
      - ``literal_runs.rst``
+   * - second ECO pass on that top (``make top-eco-2 TOP_ECO2_SETUP_MARGIN=20``, ``eco2``)
+     - top
+     - ``bdf336d``
+     - ECO, final report (extracted)
+     - +0.0246
+     - 0
+     - -0.0026 at SS (the same scan shift path), +0.0093 at FF
+     - -
+     - 0 (router)
+     - -
+     - ``literal_runs.rst``

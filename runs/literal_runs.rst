@@ -203,9 +203,30 @@ failed:
 
 The top's own sign-off in ``make signoff`` was stopped as it started and run again with
 ``--record`` (``signoff run signoff/cwe_top.toml -j 12 --record``), so that the new layout's
-figures are written. A second ECO pass on the ``eco`` database for the one hold path
-(``make top-eco-2 TOP_ECO2_SETUP_MARGIN=20``: setup is +25.4 ps, so the second pass's stock
-60 ps margin would reopen hundreds of paths that meet) runs beside it.
+figures are written.
+
+A second ECO pass on the ``eco`` database, for the one hold path, ran beside it (``make
+top-eco-2 TOP_ECO2_SETUP_MARGIN=20``, since setup was +25.4 ps and the pass's stock 60 ps margin
+would reopen every path between 25 and 60 ps). Its hold repair read that endpoint at -2.634 ps
+and ended at +10.0 ps on its estimate with 12 hold buffers; 22 nets were left out of its
+design repair for RSZ-0074, 24 cells were new, resized or moved, and its detailed route of 328
+nets ended with 0 violations. Its final report (extracted) reads setup +24.6 ps at SS, hold
+-2.6 ps at SS on the same endpoint, and hold +9.3 ps at FF: the pass did not mend the path.
+Read on its database with its SPEF (OpenSTA, flow SDC, SS)::
+
+  launch  u_egress.u_port.last_shown       clock 665.4 ps (tap north east, last leaf buffer
+          wire15530, which the first pass moved 124.5 um to this one register)
+          QN -> _00251_ -> u_ingress.u_port.pin_ref_tag[15] SI, 75.8 ps, no buffer on it
+  capture u_ingress.u_port.pin_ref_tag[15]   clock 763.4 ps (tap north west, five tap delay
+          buffers and four leaf delay buffers)
+  reconvergence pessimism -35.5 ps, hold time 7.9 ps, uncertainty 8 ps: slack -2.6 ps
+
+This is a scan chain's hop from the egress port's register to the ingress port's, between the
+two halves of the north strip's tree, whose paths part at the trunk's middle, so that 5% OCV
+counts on most of both. The hold buffers that the repair put in are not on this path in the
+final netlist. The next step is a delay cell on this one pin by ``insert_buffer -load_pins``,
+as a scripted ECO stage, and then the top's sign-off on that database; the flow keeps a
+single ECO pass until such a stage is shown to close.
 
 Open points
 -----------
