@@ -30,8 +30,9 @@ been marked.**
   After the first ECO pass (`make top-eco`, database `eco`): setup +25.4 ps at SS, hold -2.6 ps
   at SS on `u_ingress.u_port.pin_ref_tag[15]` SI and +9.2 ps at FF, mean clock insertion at the
   port registers 660.5 ps at SS; the pass's detailed route left 3,512 markers in its own report.
-  A second pass for the hold path (`make top-eco-2 TOP_ECO2_SETUP_MARGIN=20`) and the top's
-  sign-off on the first pass's database are recorded in `runs/literal_runs.rst` (Layout).
+  A second pass (`make top-eco-2 TOP_ECO2_SETUP_MARGIN=20`, database `eco2`) routed clean but
+  left the same path at -2.6 ps after extraction. The path and the top's sign-off run on the
+  first pass's database are recorded in `runs/literal_runs.rst` (Layout).
 - The databases of the RTL of `ade11aa` (both with SIGNOFF PASS, top `--release` at commit
   `53702a2`) are no longer the RTL's, so they are not signed off for it. The layout rows of the
   table below that name `ade11aa` are theirs.
@@ -95,10 +96,11 @@ levels, and the hand-off views and reports by make. `signoff/pending` is empty.
 
 Open:
 
-- The top at the current RTL: the hold path that the first ECO pass leaves (-2.6 ps at SS), a
-  pass that mends it, the top's sign-off on the result, the flat timing check, and the
-  hand-off views and reports from the new databases. The top's flow is to run both ECO passes
-  in `make top-eco` once the second pass has been shown to close. The mean clock insertion at
+- The top at the current RTL: the hold path that the ECO leaves (-2.6 ps at SS, a scan hop
+  from `u_egress.u_port.last_shown` to `u_ingress.u_port.pin_ref_tag[15]` SI across the two
+  halves of the north strip's clock tree), which a second `top-eco-2` pass did not mend; a
+  scripted stage that puts a delay cell on that pin; the top's sign-off on the result; the
+  flat timing check; and the hand-off views and reports from the new databases. The mean clock insertion at
   the port registers, 660.5 ps at SS, is 10.5 ps over the specification's 650 ps.
 - `make signoff` in one go from a clean checkout, with the figures of the current RTL on
   record: the run from `6b6e53b` built both levels from an empty build folder and gave the
