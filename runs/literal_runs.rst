@@ -203,7 +203,13 @@ failed:
 
 The top's own sign-off in ``make signoff`` was stopped as it started and run again with
 ``--record`` (``signoff run signoff/cwe_top.toml -j 12 --record``), so that the new layout's
-figures are written.
+figures are written. By 13:05, 2 h 15 min in, it had passed lock, size, design, structure,
+bench (17 of 17), crossings, coverage, equiv, gatesim, grid, rtl, mutants, lvs, drc, macros,
+power, placement, ir and routing; its routing check, which runs the router's checker afresh,
+passes, so the 3,512 markers of the ECO's own route are not in the database. Its timing
+reports at SS (``build/signoff/cwe_top_record/timing``) show the same path with hold
+-0.0026 ns in both modes, so its slack check fails; its FF session was still running and its
+verdict had not been printed when this record was written.
 
 A second ECO pass on the ``eco`` database, for the one hold path, ran beside it (``make
 top-eco-2 TOP_ECO2_SETUP_MARGIN=20``, since setup was +25.4 ps and the pass's stock 60 ps margin

@@ -31,8 +31,10 @@ been marked.**
   at SS on `u_ingress.u_port.pin_ref_tag[15]` SI and +9.2 ps at FF, mean clock insertion at the
   port registers 660.5 ps at SS; the pass's detailed route left 3,512 markers in its own report.
   A second pass (`make top-eco-2 TOP_ECO2_SETUP_MARGIN=20`, database `eco2`) routed clean but
-  left the same path at -2.6 ps after extraction. The path and the top's sign-off run on the
-  first pass's database are recorded in `runs/literal_runs.rst` (Layout).
+  left the same path at -2.6 ps after extraction. The top's sign-off run on the first pass's
+  database (with `--record`) passed drc, lvs, routing, ir, power, placement and the function
+  checks before this README was written, and its own timing reports show the hold miss at SS;
+  its verdict had not been printed (`runs/literal_runs.rst`, Layout).
 - The databases of the RTL of `ade11aa` (both with SIGNOFF PASS, top `--release` at commit
   `53702a2`) are no longer the RTL's, so they are not signed off for it. The layout rows of the
   table below that name `ade11aa` are theirs.
