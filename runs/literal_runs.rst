@@ -203,13 +203,21 @@ failed:
 
 The top's own sign-off in ``make signoff`` was stopped as it started and run again with
 ``--record`` (``signoff run signoff/cwe_top.toml -j 12 --record``), so that the new layout's
-figures are written. By 13:05, 2 h 15 min in, it had passed lock, size, design, structure,
-bench (17 of 17), crossings, coverage, equiv, gatesim, grid, rtl, mutants, lvs, drc, macros,
-power, placement, ir and routing; its routing check, which runs the router's checker afresh,
-passes, so the 3,512 markers of the ECO's own route are not in the database. Its timing
-reports at SS (``build/signoff/cwe_top_record/timing``) show the same path with hold
--0.0026 ns in both modes, so its slack check fails; its FF session was still running and its
-verdict had not been printed when this record was written.
+figures are written. It ended after 8,190 s with SIGNOFF FAIL: 27 checks passed, slack and
+clocks failed (frozen, antenna, rebuilt, faults and record not applicable). Its routing check,
+which runs the router's checker afresh, passes, so the 3,512 markers of the ECO's own route are
+not in the database; drc, lvs, ir (1.83% VDD), power (507.7 mW), electrical and the function
+checks pass. It failed on:
+
+- slack: hold -2.634 ps at SS in func and shift, on the path above
+  (``u_egress.u_port.last_shown`` QN to ``u_ingress.u_port.pin_ref_tag[15]`` SI), 1 endpoint;
+  setup +25.4 ps at SS, hold +9.2 ps at FF and +15.0 ps at TT.
+- clocks: clock slew at TT 150.2 ps at ``u_egress.u_port.read_pointer[5][0]`` CLK, 41 of 6,436
+  clock pins over the 60 ps limit, in both modes. Port registers are within 47.2 ps of the
+  mean at SS (limit 58.8), 33.6 ps at TT and 44.1 ps at FF.
+
+The figures that this run wrote to ``runs/signoff.csv`` were not kept, since the file holds
+the figures of signed databases.
 
 A second ECO pass on the ``eco`` database, for the one hold path, ran beside it (``make
 top-eco-2 TOP_ECO2_SETUP_MARGIN=20``, since setup was +25.4 ps and the pass's stock 60 ps margin

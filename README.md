@@ -31,10 +31,11 @@ been marked.**
   at SS on `u_ingress.u_port.pin_ref_tag[15]` SI and +9.2 ps at FF, mean clock insertion at the
   port registers 660.5 ps at SS; the pass's detailed route left 3,512 markers in its own report.
   A second pass (`make top-eco-2 TOP_ECO2_SETUP_MARGIN=20`, database `eco2`) routed clean but
-  left the same path at -2.6 ps after extraction. The top's sign-off run on the first pass's
-  database (with `--record`) passed drc, lvs, routing, ir, power, placement and the function
-  checks before this README was written, and its own timing reports show the hold miss at SS;
-  its verdict had not been printed (`runs/literal_runs.rst`, Layout).
+  left the same path at -2.6 ps after extraction. The top's sign-off on the first pass's
+  database gives SIGNOFF FAIL: 27 checks pass (drc, lvs, routing, ir 1.83%, electrical and
+  the function checks among them); slack fails on that hold path and clocks on clock slew at
+  TT (41 of 6,436 clock pins over 60 ps, worst 150.2 ps at `u_egress.u_port.read_pointer[5][0]`)
+  (`runs/literal_runs.rst`, Layout).
 - The databases of the RTL of `ade11aa` (both with SIGNOFF PASS, top `--release` at commit
   `53702a2`) are no longer the RTL's, so they are not signed off for it. The layout rows of the
   table below that name `ade11aa` are theirs.
@@ -101,8 +102,9 @@ Open:
 - The top at the current RTL: the hold path that the ECO leaves (-2.6 ps at SS, a scan hop
   from `u_egress.u_port.last_shown` to `u_ingress.u_port.pin_ref_tag[15]` SI across the two
   halves of the north strip's clock tree), which a second `top-eco-2` pass did not mend; a
-  scripted stage that puts a delay cell on that pin; the top's sign-off on the result; the
-  flat timing check; and the hand-off views and reports from the new databases. The mean clock insertion at
+  scripted stage that puts a delay cell on that pin; the 41 clock pins over the 60 ps clock
+  slew limit at TT; the top's sign-off on the result; the flat timing check; and the hand-off
+  views and reports from the new databases. The mean clock insertion at
   the port registers, 660.5 ps at SS, is 10.5 ps over the specification's 650 ps.
 - `make signoff` in one go from a clean checkout, with the figures of the current RTL on
   record: the run from `6b6e53b` built both levels from an empty build folder and gave the
