@@ -513,3 +513,14 @@ uncertainty, hold at the worst of SS and FF; a dash means the stage did not meas
      - 0 (router)
      - -
      - ``literal_runs.rst``
+   * - top sign-off on the first ECO pass (``signoff run signoff/cwe_top.toml -j 12 --record``)
+     - top
+     - ``bdf336d``
+     - SIGNOFF FAIL: 27 pass; slack (one hold path at SS) and clocks (41 clock pins over 60 ps slew at TT)
+     - +0.0254
+     - 0
+     - -0.0026 at SS, +0.0092 at FF
+     - -
+     - 0 (drc, lvs and routing pass)
+     - 5,573.1 (30,482 top cells)
+     - ``literal_runs.rst``
