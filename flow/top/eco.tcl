@@ -338,6 +338,16 @@ proc eco_lane_clock {} {
 # global_route -start_incremental and remove_fillers. The design is legal, so this moves nothing
 # (0.0 um of displacement on that build).
 detailed_placement
+# Hold delay cells and clock leaf splits, where the pass asks for them (eco_clock_hold.tcl), on
+# the extracted parasitics and before any other change, so that the port registers' balance
+# below reads the split tree
+source $::env(TOP_FLOW_DIR)/eco_clock_hold.tcl
+if {[env_var_exists_and_non_empty TOP_ECO_HOLD_PIN_MARGIN]} {
+  eco_hold_pins
+}
+if {[env_var_exists_and_non_empty TOP_ECO_CLOCK_SLEW]} {
+  eco_clock_split
+}
 eco_port_skew
 eco_lane_clock
 eco_leaf_reach

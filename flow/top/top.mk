@@ -119,34 +119,50 @@ top-final: top-extract $(LANE_RESULTS)/6_final.gds
 # content the tree stage's restart rule reads; eco.tcl gives the reasons.
 TOP_ECO_MAX_WIRE_LENGTH ?= 0
 TOP_ECO2_SETUP_MARGIN ?= 60
+# $(7), where given, is the slew (ps at the slow corner) over which a register clock pin's leaf
+# net is split, into groups of at most TOP_ECO_CLOCK_SPLIT_SPAN um with a clock buffer each;
+# $(8), where given, the hold slack (ps, extracted) under which a register data pin gets delay
+# cells (TOP_ECO_HOLD_PIN_CELL) until it reads TOP_ECO_HOLD_PIN_TARGET ps (eco_clock_hold.tcl).
+TOP_ECO_CLOCK_SPLIT_SPAN ?= 30
+TOP_ECO_HOLD_PIN_TARGET ?= 20
+TOP_ECO_HOLD_PIN_CELL ?= HB1xp67_ASAP7_75t_R
 define top_eco_pass
 	$(TOP_FLOW) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(CURDIR)/flow/top/eco.tcl RUN_LOG_NAME_STEM=6_eco \
 	  TOP_ROUTED=$(2)/6_final.odb TOP_ROUTED_SPEF=$(2)/6_final.spef \
 	  TOP_ROUTED_SDC=$(CURDIR)/constraints/cwe_top.flow.sdc \
 	  TOP_ECO_MAX_WIRE_LENGTH=$(TOP_ECO_MAX_WIRE_LENGTH) TOP_ECO_ROUTE_ALL=$(3) \
-	  $(if $(4),TOP_ECO_SETUP_MARGIN=$(4)) TOP_ECO_PORT_EARLY=$(5) TOP_ECO_LONG_NETS=$(6)
+	  $(if $(4),TOP_ECO_SETUP_MARGIN=$(4)) TOP_ECO_PORT_EARLY=$(5) TOP_ECO_LONG_NETS=$(6) \
+	  $(if $(7),TOP_ECO_CLOCK_SLEW=$(7) TOP_ECO_CLOCK_SPLIT_SPAN=$(TOP_ECO_CLOCK_SPLIT_SPAN)) \
+	  $(if $(8),TOP_ECO_HOLD_PIN_MARGIN=$(8) TOP_ECO_HOLD_PIN_TARGET=$(TOP_ECO_HOLD_PIN_TARGET) \
+	    TOP_ECO_HOLD_PIN_CELL=$(TOP_ECO_HOLD_PIN_CELL))
 	cp $(TOP_WORK)/results/asap7/cwe_top/$(1)/6_1_fill.sdc $(TOP_WORK)/results/asap7/cwe_top/$(1)/6_final.sdc
 	$(TOP_FLOW) FLOW_VARIANT=$(1) do-6_report do-gds
 endef
 TOP_ECO_RESULTS := $(TOP_WORK)/results/asap7/cwe_top/eco
 TOP_ECO2_RESULTS := $(TOP_WORK)/results/asap7/cwe_top/eco2
 TOP_ECO3_RESULTS := $(TOP_WORK)/results/asap7/cwe_top/eco3
-# The first pass's database is the signed one: sign-off (signoff/cwe_top.toml), the project's
+# The second pass's database is the signed one: sign-off (signoff/cwe_top.toml), the project's
 # checks and the hand-off read it
-TOP_SIGNED_RESULTS := $(TOP_ECO_RESULTS)
+TOP_SIGNED_RESULTS := $(TOP_ECO2_RESULTS)
 .PHONY: top-eco-1 top-eco-2 top-eco-3
 top-eco-1: top-final
 	$(call top_eco_pass,eco,$(TOP_RESULTS),0,$(TOP_ECO2_SETUP_MARGIN),25,1)
-# The second pass alone, from the first pass's database
+# The second pass alone, from the first pass's database. At the literal-run RTL the first pass left
+# one hold miss of 2.6 ps at SS and 41 clock pins over the clock slew limit at TT, which this pass
+# mends with delay cells on pins under 5 ps of hold slack and leaf splits at 55 ps of slew at SS
+# (about 51 ps at TT, runs/literal_runs.rst). Its setup margin is 20 ps, since the first pass's
+# result already meets setup (+25.4 ps at SS) and a larger margin only moves more nets.
 top-eco-2:
 	@test -f $(TOP_ECO_RESULTS)/6_final.spef || { echo "top-eco-2: no first ECO pass in $(TOP_ECO_RESULTS)"; exit 1; }
-	$(call top_eco_pass,eco2,$(TOP_ECO_RESULTS),0,$(TOP_ECO2_SETUP_MARGIN),45,0)
+	$(call top_eco_pass,eco2,$(TOP_ECO_RESULTS),0,20,45,0,55,5)
 # The third pass, from the second's database, with the slew misses' nets on M4 to M7
 # (runs/cwe_top_closure.rst, Slew after the second pass)
 top-eco-3:
 	@test -f $(TOP_ECO2_RESULTS)/6_final.spef || { echo "top-eco-3: no second ECO pass in $(TOP_ECO2_RESULTS)"; exit 1; }
 	$(call top_eco_pass,eco3,$(TOP_ECO2_RESULTS),0,$(TOP_ECO2_SETUP_MARGIN),45,1)
+# Both passes, one after the other
 top-eco: top-eco-1
+	$(MAKE) --no-print-directory top-eco-2
 
 # The signed database's netlist and parasitics, where its final report did not leave them (the
 # flat timing check and the hand-off read them)
