@@ -365,9 +365,9 @@ clock gates, because the mode holds the gates' test enable at 1 and OpenSTA then
 edge through them. Sign-off times those registers in shift, and its figures stand. The IR figures are the project's estimate with
 ``analyze_power_grid``, set up as in the run record "cwe_top, static IR drop at the top" (Method),
 and sign-off's ``ir`` check judges the drop. Cells draw their TT power at an input toggle rate of
-0.1, each single-port macro 1.8 mW, each two-port macro 2.5 mW, and each lane at the top 61.41 mW
-(``HANDOFF_LANE_POWER_MW``, the lane's sign-off power on an earlier build; the lane's current
-sign-off reads 61.34 mW). The lane is fed at its own M6 supply pins,
+0.1, each single-port macro 1.8 mW, each two-port macro 2.5 mW, and each lane at the top 61.51 mW
+(``HANDOFF_LANE_POWER_MW``, the lane's sign-off power at TT on its build at the current RTL,
+recorded in ``runs/signoff.csv``). The lane is fed at its own M6 supply pins,
 and the top at the bump points of ``[power] sources`` in its sign-off configuration. The top's
 report leaves out the drop inside the lanes, which the lane's report gives.
 

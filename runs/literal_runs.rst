@@ -238,9 +238,64 @@ Read on its database with its SPEF (OpenSTA, flow SDC, SS)::
 This is a scan chain's hop from the egress port's register to the ingress port's, between the
 two halves of the north strip's tree, whose paths part at the trunk's middle, so that 5% OCV
 counts on most of both. The hold buffers that the repair put in are not on this path in the
-final netlist. The next step is a delay cell on this one pin by ``insert_buffer -load_pins``,
-as a scripted ECO stage, and then the top's sign-off on that database; the flow keeps a
-single ECO pass until such a stage is shown to close.
+final netlist: that pass's netlist lacks ``hold19293`` and ``net19292`` between the numbers it
+holds, so the repair put a buffer there and took it back, and then read the path at +10.0 ps on
+the global route estimate of the net it had touched.
+
+Second pass with delay cells and leaf splits
+--------------------------------------------
+
+The second pass (``make top-eco-2``, database ``eco2``, with the scripts of ``b026bed``, on
+the first pass's database, 12 threads) now does two things before any other change, on the
+extracted timing it starts from (``flow/top/eco_clock_hold.tcl``):
+
+- Delay cells: each register data pin under 5 ps of hold slack gets ``HB1xp67`` cells beside
+  it, one at a time, until it reads 20 ps, where its setup slack is over 100 ps. One pin was
+  under 5 ps, ``u_ingress.u_port.pin_ref_tag[15]`` SI; one cell took it from -2.6 to 52.8 ps
+  on the session's estimate.
+- Clock leaf splits: each register clock pin over 55 ps of slew at SS marks its leaf net. On
+  the first pass's database at TT the 41 pins over 60 ps sat on 8 leaf nets whose registers
+  stand in a line 27 to 113 um from their driver (extracted, OpenSTA, the pass's SPEF; SS
+  slew is 1.01 to 1.09 times TT on each of them, so 55 ps at SS is about 51 ps at TT). On a
+  marked net the registers within 30 um of the driver stay, and the others are grouped along
+  the longer side of their box, each group at most 30 um in half-perimeter. Each group gets a
+  copy of the driver at its centroid, fed from the driver's input, so the registers keep their
+  number of tree levels; where no register stays near the driver, the driver moves to the
+  nearest group. 61 pins over 55 ps at SS (worst 153.6 ps) on 9 nets: 8 split (7 drivers
+  moved 39.9 to 113.4 um, 6 copies), and one net of the north-east tap, whose 3 registers all
+  lie within 30 um of its driver, kept.
+
+A first version put a buffer below the driver for each group instead. Its port balance read a
+port register 69.9 ps from the mean at SS on the estimate (at most 58.8), since the port
+registers on ``clkbuf_1_1_1_clock_tap_north_east_clock`` gained a level, and that run was
+stopped before its repair. With copies the port balance read 64.3 ps for the earliest register
+and gave it two delay buffers.
+
+The rest of the pass is as before: 22 nets left out of the design repair for RSZ-0074, setup
+repair at a 20 ps margin, hold repair of 25 endpoints under 10 ps with 12 hold buffers, 53 new,
+resized or moved cells, the wires of 492 nets routed again; the detailed route went from
+3,483 markers after its first pass to 0. Its final report (extracted): setup +20.4 ps at SS and
++214.0 ps at FF, hold +14.8 ps at SS and +1.7 ps at FF. A read of the routed database at TT
+with its SPEF (OpenSTA, functional SDC) finds no register clock pin over 55 ps of slew.
+
+The project's checks on ``eco2`` (``scripts/run_checks.sh``, 3 threads): top floorplan, scan
+(16 chains of 46,492 flops, 8,750 shift cycles), SLVT and memory pass. Flat timing fails on one
+path, func hold at FF -2.2 ps (setup +20.4 ps and hold +14.8 ps at SS; shift hold +30.7 ps at
+SS and +8.1 ps at FF)::
+
+  launch  g_lane[5].u_queue.next_ref_tag[0]       clock 380.8 ps (column 2's gate tap)
+          QN -> hold16466 (HB4xp67) -> u_egress.g_lane[0].u_lane.hold_last SI, 75.9 ps
+  capture u_egress.g_lane[0].u_lane.hold_last       clock 462.7 ps (column 1's gate tap, ICG,
+          then clkbuf_4_14_0_u_egress.g_lane[0].u_lane.hold_clk, which the split moved
+          63.3 um to its registers: 62.6 ps on its input wire and cell)
+  reconvergence pessimism -18.8 ps, hold time 7.0 ps, uncertainty 8 ps: slack -2.2 ps
+
+The split took the moved leaf buffer's input wire from its parent 63 um farther, which made
+this capture clock later; the pass's hold repair read the path above its 10 ps margin on the
+estimate. Flat timing reads the top's own registers with the lanes' netlists on the same trunk,
+which takes this path 3.9 ps below the top's final report on the lane views. A third pass
+(``make top-eco-3``, database ``eco3``) gives every register data pin under 8 ps of hold slack a
+delay cell in the same way.
 
 Open points
 -----------

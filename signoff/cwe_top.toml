@@ -8,8 +8,8 @@ lane_typical = "build/cwe_lane/views/cwe_lane_typical.lib"
 
 [files]
 synth = "build/top_back/results/asap7/cwe_top/base/1_2_yosys.v"
-odb = "build/top_back/results/asap7/cwe_top/eco2/6_final.odb"
-gds = "build/top_back/results/asap7/cwe_top/eco2/6_final.gds"
+odb = "build/top_back/results/asap7/cwe_top/eco3/6_final.odb"
+gds = "build/top_back/results/asap7/cwe_top/eco3/6_final.gds"
 
 [[mode]]
 name = "func"

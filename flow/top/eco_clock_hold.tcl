@@ -1,26 +1,13 @@
 # Clock leaf splits and hold delay cells for a pass of the routed top's ECO (eco.tcl)
-#
-# Both read the extracted parasitics that the pass starts from, before any other change of the
-# pass, and need clock_common.tcl (is_register, driver_of).
 
-# Clock leaf splits (TOP_ECO_CLOCK_SLEW, TOP_ECO_CLOCK_SPLIT_SPAN)
-# The tree builder of the build at the literal-run RTL left a few leaf nets whose registers stand
-# in a line up to 111 um from the leaf buffer: at TT, 41 of 6,436 clock pins read more than the
-# specification's 60 ps of clock slew on the first pass's database (worst 150.2 ps at
-# u_egress.u_port.read_pointer[5][0], 15 registers 27 to 111 um east of
-# clkbuf_1_1_1_clock_tap_north_east_clock). Those nets' slew comes from the wire, not the driver:
-# at SS it reads 1.01 to 1.09 times the TT figure on every such pin. Each register clock pin over
-# TOP_ECO_CLOCK_SLEW ps at the slow corner marks its net. On such a net the registers within
-# TOP_ECO_CLOCK_SPLIT_SPAN um (Manhattan) of the driver stay on it, and the others are grouped
-# along the longer side of their box, each group at most that span in half-perimeter. Where the
-# driver is a buffer or an inverter, each group gets a copy of it at the group's centroid, fed from
-# the driver's own input, so that the registers keep the same number of tree levels; where no
-# register stays near the driver, the driver itself moves to the centroid of the group nearest
-# to it and keeps that group (as eco_leaf_reach in eco.tcl moves a leaf buffer). A first version
-# put a clock buffer below the driver for each group instead: on the first pass's database its
-# estimate took a port register to 69.9 ps from the mean at SS (at most 58.8), since the port
-# registers on clkbuf_1_1_1_clock_tap_north_east_clock gained a level. Behind any other driver,
-# each group gets such a buffer below it.
+# Clock leaf splits
+# Some leaf nets of the tree at the literal-run RTL have their registers in a line up to 111 um
+# from the driver, and their clock slew comes from the wire (up to 150.2 ps at TT, limit 60). A
+# register clock pin over TOP_ECO_CLOCK_SLEW ps at the slow corner marks its net. Registers
+# within TOP_ECO_CLOCK_SPLIT_SPAN um of the driver stay, and the rest go in groups of at most that
+# half-perimeter, each behind a copy of the driver fed from the driver's input, so that no
+# register gains a tree level (a buffer below the driver put a port register 69.9 ps off the
+# mean). With no register near it, the driver itself moves to the nearest group.
 proc eco_box_half_perimeter {sinks} {
   set xs [lmap sink $sinks {lindex $sink 0}]
   set ys [lmap sink $sinks {lindex $sink 1}]
@@ -157,17 +144,12 @@ proc eco_clock_split {} {
   utl::report "eco: $inserted clock cells inserted for [dict size $marked] leaf nets"
 }
 
-# Hold delay cells at endpoints (TOP_ECO_HOLD_PIN_MARGIN, TOP_ECO_HOLD_PIN_TARGET,
-# TOP_ECO_HOLD_PIN_CELL)
-# On the first pass's database one scan input missed hold at SS by 2.6 ps
-# (u_ingress.u_port.pin_ref_tag[15] SI, from u_egress.u_port.last_shown across the north strip).
-# A second pass's hold repair took it as its first endpoint, rejected its own buffer there
-# (hold19293 and net19292 are missing from that pass's netlist) and then read the path at
-# +10.0 ps on the global route estimate of the net that it had touched, while extraction of the
-# result read -2.6 ps again. Each register data pin whose extracted hold slack is under
-# TOP_ECO_HOLD_PIN_MARGIN ps therefore gets delay cells of TOP_ECO_HOLD_PIN_CELL beside it, one
-# at a time, until the pin reads TOP_ECO_HOLD_PIN_TARGET ps, at most four, before the repair,
-# and only where its setup slack stays over 100 ps.
+# Hold delay cells
+# The resizer's hold repair can read a path as mended on the global route estimate of a net that
+# it touched and then rolled back, while extraction reads the old miss (-2.6 ps at SS on
+# u_ingress.u_port.pin_ref_tag[15] SI). So each register data pin under TOP_ECO_HOLD_PIN_MARGIN ps
+# on the extracted timing gets delay cells beside it before the repair, up to four, until it reads
+# TOP_ECO_HOLD_PIN_TARGET ps, where its setup slack is over 100 ps.
 proc eco_hold_pins {} {
   set margin $::env(TOP_ECO_HOLD_PIN_MARGIN)
   set target $::env(TOP_ECO_HOLD_PIN_TARGET)

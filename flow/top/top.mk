@@ -109,9 +109,9 @@ top-final: top-extract $(LANE_RESULTS)/6_final.gds
 # extraction after it read setup -38.8 ps at SS where the pass had repaired to +40.1 ps, so a
 # second pass (eco2) routed only its changes (+6.3 ps) and a third (eco3) moved the slew misses'
 # nets to the upper layers. The incremental passes of that chain routed clean, with the retry on
-# DRT-1231 in eco.tcl, whose second stop falls back to routing every net from the guides. The
-# second and third passes stay as targets that start from the pass before (top-eco-2 and
-# top-eco-3), for a build whose first pass leaves misses.
+# DRT-1231 in eco.tcl, whose second stop falls back to routing every net from the guides. At the
+# literal-run RTL the second and third passes below (top-eco-2, top-eco-3) each start from the
+# pass before and route only their changes; top-eco runs all three.
 # The first pass balances a port register 25 ps early; a later pass reads the routed tree and only
 # brings back a register that nears the 58.8 ps limit (on the bounded-wire build the first pass
 # left the worst at 26.9 ps, and 25 ps would have given 51 registers a buffer again).
@@ -120,7 +120,8 @@ top-final: top-extract $(LANE_RESULTS)/6_final.gds
 TOP_ECO_MAX_WIRE_LENGTH ?= 0
 TOP_ECO2_SETUP_MARGIN ?= 60
 # $(7), where given, is the slew (ps at the slow corner) over which a register clock pin's leaf
-# net is split, into groups of at most TOP_ECO_CLOCK_SPLIT_SPAN um with a clock buffer each;
+# net is split, into groups of at most TOP_ECO_CLOCK_SPLIT_SPAN um, each behind a copy of the
+# leaf driver;
 # $(8), where given, the hold slack (ps, extracted) under which a register data pin gets delay
 # cells (TOP_ECO_HOLD_PIN_CELL) until it reads TOP_ECO_HOLD_PIN_TARGET ps (eco_clock_hold.tcl).
 TOP_ECO_CLOCK_SPLIT_SPAN ?= 30
@@ -141,9 +142,9 @@ endef
 TOP_ECO_RESULTS := $(TOP_WORK)/results/asap7/cwe_top/eco
 TOP_ECO2_RESULTS := $(TOP_WORK)/results/asap7/cwe_top/eco2
 TOP_ECO3_RESULTS := $(TOP_WORK)/results/asap7/cwe_top/eco3
-# The second pass's database is the signed one: sign-off (signoff/cwe_top.toml), the project's
+# The third pass's database is the signed one: sign-off (signoff/cwe_top.toml), the project's
 # checks and the hand-off read it
-TOP_SIGNED_RESULTS := $(TOP_ECO2_RESULTS)
+TOP_SIGNED_RESULTS := $(TOP_ECO3_RESULTS)
 .PHONY: top-eco-1 top-eco-2 top-eco-3
 top-eco-1: top-final
 	$(call top_eco_pass,eco,$(TOP_RESULTS),0,$(TOP_ECO2_SETUP_MARGIN),25,1)
@@ -155,14 +156,19 @@ top-eco-1: top-final
 top-eco-2:
 	@test -f $(TOP_ECO_RESULTS)/6_final.spef || { echo "top-eco-2: no first ECO pass in $(TOP_ECO_RESULTS)"; exit 1; }
 	$(call top_eco_pass,eco2,$(TOP_ECO_RESULTS),0,20,45,0,55,5)
-# The third pass, from the second's database, with the slew misses' nets on M4 to M7
-# (runs/cwe_top_closure.rst, Slew after the second pass)
+# The third pass, from the second's database, with delay cells on every register data pin under
+# 8 ps of hold slack on the extracted timing with the lane views. At the literal-run RTL the second
+# pass's final report read hold +1.7 ps at FF, and flat timing of both levels (make
+# check-flat-timing) -2.2 ps on the same kind of path, a scan hop into
+# u_egress.g_lane[0].u_lane.hold_last SI, whose clock the leaf split had made later; flat timing
+# reads hold inside the top up to 6 ps worse than the top on the lane views.
 top-eco-3:
 	@test -f $(TOP_ECO2_RESULTS)/6_final.spef || { echo "top-eco-3: no second ECO pass in $(TOP_ECO2_RESULTS)"; exit 1; }
-	$(call top_eco_pass,eco3,$(TOP_ECO2_RESULTS),0,$(TOP_ECO2_SETUP_MARGIN),45,1)
-# Both passes, one after the other
+	$(call top_eco_pass,eco3,$(TOP_ECO2_RESULTS),0,20,45,0,,8)
+# The three passes, one after the other
 top-eco: top-eco-1
 	$(MAKE) --no-print-directory top-eco-2
+	$(MAKE) --no-print-directory top-eco-3
 
 # The signed database's netlist and parasitics, where its final report did not leave them (the
 # flat timing check and the hand-off read them)
@@ -194,7 +200,7 @@ top-image:
 	  TOP_IMAGE=$(CURDIR)/runs/cwe_top_place.png klayout -zz -r flow/top/image.py
 
 top-route-image:
-	TOP_GDS=$(TOP_RESULTS)/6_final.gds TOP_IMAGE=$(CURDIR)/runs/cwe_top_route.png \
+	TOP_GDS=$(TOP_SIGNED_RESULTS)/6_final.gds TOP_IMAGE=$(CURDIR)/runs/cwe_top_route.png \
 	  klayout -zz -r flow/top/route_image.py
 
 top-early:
