@@ -524,3 +524,47 @@ uncertainty, hold at the worst of SS and FF; a dash means the stage did not meas
      - 0 (drc, lvs and routing pass)
      - 5,573.1 (30,482 top cells)
      - ``literal_runs.rst``
+   * - second ECO pass with a delay cell and clock leaf splits (``make top-eco-2``, ``eco2``, built again)
+     - top
+     - ``b026bed``
+     - ECO, final report (extracted)
+     - +0.0204
+     - 0
+     - +0.0148 at SS, +0.0017 at FF
+     - -
+     - 0 (router)
+     - -
+     - ``literal_runs.rst``
+   * - top sign-off on that pass (``signoff run signoff/cwe_top.toml -j 12 --record``)
+     - top
+     - ``b026bed``
+     - SIGNOFF PASS, 29 checks; clock slew 48.6 ps at TT
+     - +0.0204
+     - 0
+     - +0.0017 at FF
+     - -
+     - 0 (drc, lvs and routing pass), 645,175 um
+     - 5,578.7 (30,523 top cells)
+     - ``literal_runs.rst``
+   * - flat timing on that pass (``scripts/run_checks.sh``, 3 threads)
+     - both
+     - ``b026bed``
+     - ``check-flat-timing`` fails (func hold at FF); floorplan, scan, SLVT and memory pass
+     - +0.0204 (flat)
+     - 0
+     - -0.0022 at FF (flat)
+     - -
+     - -
+     - -
+     - ``literal_runs.rst``
+   * - third ECO pass, delay cells on pins under 8 ps of hold (``make top-eco-3``, ``eco3``)
+     - top
+     - ``d5ca49b``
+     - ECO, final report (extracted); ``check-flat-timing``, floorplan, scan, SLVT and memory pass
+     - +0.0204
+     - 0
+     - +0.0150 at SS, +0.0093 at FF; flat +0.0069 at FF
+     - -
+     - 0 (router)
+     - -
+     - ``literal_runs.rst``

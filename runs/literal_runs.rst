@@ -278,6 +278,17 @@ resized or moved cells, the wires of 492 nets routed again; the detailed route w
 +214.0 ps at FF, hold +14.8 ps at SS and +1.7 ps at FF. A read of the routed database at TT
 with its SPEF (OpenSTA, functional SDC) finds no register clock pin over 55 ps of slew.
 
+``signoff run signoff/cwe_top.toml -j 12 --record`` on ``eco2`` (7,463 s, beside the third
+pass) gives SIGNOFF PASS, 29 checks (frozen, antenna, rebuilt, faults and record not
+applicable). Setup +20.4 ps at SS (``u_core_reset_sync.reset_out_n`` to
+``u_egress.u_port.read_pointer[0][0]`` D), hold +14.8 ps at SS, +10.7 ps at TT and +1.7 ps at
+FF (``g_lane[5].u_queue.next_ref_tag[0]`` to ``u_egress.g_lane[0].u_lane.hold_last`` SI); clock
+slew 48.6 ps at TT (``u_egress.u_port.read_pointer[7][0]``, limit 60); port registers within
+49.9 ps of the mean at SS (660.5 ps), 53.3 ps at TT and 56.5 ps at FF (limit 58.8); worst slew
+268.3 ps of 320; IR 1.83% VDD and 1.71% VSS; 507.7 mW at TT on the workload; 0 routing
+violations, drc and lvs pass; 30,523 top cells, 5,578.7 um2, 645,175 um of wire. The run wrote
+these figures to ``runs/signoff.csv``.
+
 The project's checks on ``eco2`` (``scripts/run_checks.sh``, 3 threads): top floorplan, scan
 (16 chains of 46,492 flops, 8,750 shift cycles), SLVT and memory pass. Flat timing fails on one
 path, func hold at FF -2.2 ps (setup +20.4 ps and hold +14.8 ps at SS; shift hold +30.7 ps at
@@ -297,6 +308,46 @@ which takes this path 3.9 ps below the top's final report on the lane views. A t
 (``make top-eco-3``, database ``eco3``) gives every register data pin under 8 ps of hold slack a
 delay cell in the same way.
 
+Third pass
+----------
+
+The third pass (``make top-eco-3``, 12 threads, from ``eco2``) found 11 data pins under 8 ps of
+hold slack on the extracted timing, all in the egress lanes' capture and hold registers, and gave
+them 14 ``HB1xp67`` cells (``hold_last`` SI from +1.7 to +29.5 ps with two). Its hold repair then
+put 12 buffers on the estimate, 23 cells were new, resized or moved, and the detailed route of 75
+nets ended with 0 markers (742 after its first pass).
+
+.. list-table::
+   :header-rows: 1
+
+   * - database
+     - setup at SS
+     - hold at SS
+     - hold at FF
+     - flat hold at FF (func, shift)
+     - clock pins over 60 ps at TT
+   * - ``eco`` (first pass)
+     - +25.4 ps
+     - -2.6 ps
+     - +9.2 ps
+     - +6.9 ps, +7.9 ps (hold -2.6 ps at SS)
+     - 41
+   * - ``eco2`` (delay cell, leaf splits)
+     - +20.4 ps
+     - +14.8 ps
+     - +1.7 ps
+     - -2.2 ps, +8.1 ps
+     - 0
+   * - ``eco3`` (delay cells under 8 ps)
+     - +20.4 ps
+     - +15.0 ps
+     - +9.3 ps
+     - +6.9 ps, +8.1 ps
+     - 0 (worst 48.6 ps)
+
+Setup and hold are the final reports' (extracted, lane views); flat figures are ``make
+check-flat-timing``'s, and the clock pins' slew a read of each database at TT with its SPEF.
+
 Open points
 -----------
 
@@ -308,7 +359,11 @@ Open points
   of such a block is not exercised.
 - That no block passes 4,700 cycles is shown for these streams, not proved for any data. A
   block with three long runs that each meet a drain comes closest; the worst seen is 4,637.
-- The top's ECO and sign-off at this RTL are open; the lane has SIGNOFF PASS on it.
+- The top's second ECO pass has SIGNOFF PASS at this RTL but fails flat timing by 2.2 ps of
+  hold at FF; the third pass, which the flow signs, passes flat timing, and its sign-off is
+  open. The lane has SIGNOFF PASS on it.
+- The port registers' skew at FF is 56.5 ps of the 58.8 ps limit on ``eco2``, with little
+  margin for a further pass that moves the tree.
 - ``make check-egress-workloads`` did not build its bench when run as ``make signoff`` runs the
   checks (``MAKE="make NUM_CORES=3"``): Verilator's ``--build`` ran that whole string as its
   make command and exited with 127. The script now gives Verilator plain ``make``

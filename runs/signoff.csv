@@ -12,18 +12,18 @@ cwe_lane,setup_slack_ns,0.165758
 cwe_lane,synth_cells,37182
 cwe_lane,timed_endpoints,22176
 cwe_lane,wire_length_um,266162
-cwe_top,bench_cycles_per_block,4659
-cwe_top,cell_area_um2,5384.39
+cwe_top,bench_cycles_per_block,4396
+cwe_top,cell_area_um2,5578.73
 cwe_top,core_area_um2,176218
 cwe_top,die_area_um2,178273
-cwe_top,excepted_endpoints,713
+cwe_top,excepted_endpoints,738
 cwe_top,exceptions,24
-cwe_top,hold_slack_ns,0.000997
-cwe_top,max_delays_ns,12.9238
+cwe_top,hold_slack_ns,0.001701
+cwe_top,max_delays_ns,13.0125
 cwe_top,multicycles,3
 cwe_top,period_ns,1.176
-cwe_top,power_mw,504.15
-cwe_top,setup_slack_ns,0.008198
-cwe_top,synth_cells,21980
-cwe_top,timed_endpoints,28850
-cwe_top,wire_length_um,630113
+cwe_top,power_mw,507.69
+cwe_top,setup_slack_ns,0.020384
+cwe_top,synth_cells,21927
+cwe_top,timed_endpoints,28938
+cwe_top,wire_length_um,645175

@@ -16,29 +16,30 @@ next block now loads under the drain, and draining and scanning lanes take turns
 It mends lanes that took up to 4,906 cycles a block on streams of literal-run blocks and blocks
 without a match (`runs/literal_runs.rst`). Both benches, coverage, mutants and the literal-run
 check pass on it. Both levels were laid out again at this RTL from an empty build folder, in
-one `make signoff NUM_CORES=11` run from commit `6b6e53b`. The lane has SIGNOFF PASS on it. The
-top is not signed off at this RTL: after its first ECO pass one scan input misses hold by
-2.6 ps at SS, and the flat timing check fails on it. The databases with SIGNOFF PASS for the
-top are those of the RTL of `ade11aa`, which no longer matches the RTL. Release 1.0 has not
-been marked.**
+one `make signoff NUM_CORES=11` run from commit `6b6e53b`, and the top's ECO now runs three
+passes (`make top-eco`). The lane has SIGNOFF PASS on it. The top's second pass (`eco2`) has
+SIGNOFF PASS, but the flat timing check fails on it by 2.2 ps of hold at FF; the third pass
+(`eco3`), which the flow now signs, passes flat timing and the other layout checks, and its
+sign-off was running at this commit. Release 1.0 has not been marked.**
 
 - The lane at the current RTL (139.212 x 116.370 um) has SIGNOFF PASS from `signoff run
   signoff/cwe_lane.toml -j 3 --record` (28 checks): setup +165.8 ps at SS, hold +10.2 ps at FF,
   IR 0.91% VDD, 61.5 mW, 7.4% SLVT (`runs/literal_runs.rst`, Layout).
-- The top at the current RTL, built in `make signoff`: global route without overflow, detailed
-  route with 0 violations; extracted before the ECO, setup -64.9 ps and hold -63.5 ps at SS.
-  After the first ECO pass (`make top-eco`, database `eco`): setup +25.4 ps at SS, hold -2.6 ps
-  at SS on `u_ingress.u_port.pin_ref_tag[15]` SI and +9.2 ps at FF, mean clock insertion at the
-  port registers 660.5 ps at SS; the pass's detailed route left 3,512 markers in its own report.
-  A second pass (`make top-eco-2 TOP_ECO2_SETUP_MARGIN=20`, database `eco2`) routed clean but
-  left the same path at -2.6 ps after extraction. The top's sign-off on the first pass's
-  database gives SIGNOFF FAIL: 27 checks pass (drc, lvs, routing, ir 1.83%, electrical and
-  the function checks among them); slack fails on that hold path and clocks on clock slew at
-  TT (41 of 6,436 clock pins over 60 ps, worst 150.2 ps at `u_egress.u_port.read_pointer[5][0]`)
-  (`runs/literal_runs.rst`, Layout).
+- The top at the current RTL: the first ECO pass left one hold miss at SS (-2.6 ps) and 41
+  clock pins over the clock slew limit at TT. The second pass (`make top-eco-2`, scripts of
+  `b026bed`) puts delay cells on data pins under 5 ps of hold and splits the clock leaf nets
+  whose registers stand far from their driver. `signoff run signoff/cwe_top.toml -j 12 --record`
+  on its database gives SIGNOFF PASS (29 checks): setup +20.4 ps at SS, hold +1.7 ps at FF,
+  clock slew 48.6 ps at TT, port registers within 49.9 ps (SS), 53.3 ps (TT) and 56.5 ps (FF)
+  of the mean (limit 58.8), IR 1.83%, 507.7 mW, wire 645,175 um; its figures are the top's rows
+  in `runs/signoff.csv`. `make check-flat-timing` fails on it (func hold -2.2 ps at FF, a scan
+  hop into `u_egress.g_lane[0].u_lane.hold_last` SI). The third pass (`make top-eco-3`) gives
+  11 pins under 8 ps of hold 14 delay cells: final report setup +20.4 ps at SS, hold +15.0 ps
+  at SS and +9.3 ps at FF; flat timing passes (func hold +6.9 ps at FF), as do the floorplan,
+  scan, SLVT and memory checks (`runs/literal_runs.rst`, Third pass).
 - The databases of the RTL of `ade11aa` (both with SIGNOFF PASS, top `--release` at commit
-  `53702a2`) are no longer the RTL's, so they are not signed off for it. The layout rows of the
-  table below that name `ade11aa` are theirs.
+  `53702a2`) are no longer the RTL's. The layout rows of the table below that name `ade11aa`
+  are theirs.
 
 RTL freeze: the RTL is frozen at commit `3871b35`. From there on an RTL change needs a reason from
 a report, a review or a failing test, given in its commit. Since then the lane's assertions
@@ -99,13 +100,9 @@ levels, and the hand-off views and reports by make. `signoff/pending` is empty.
 
 Open:
 
-- The top at the current RTL: the hold path that the ECO leaves (-2.6 ps at SS, a scan hop
-  from `u_egress.u_port.last_shown` to `u_ingress.u_port.pin_ref_tag[15]` SI across the two
-  halves of the north strip's clock tree), which a second `top-eco-2` pass did not mend; a
-  scripted stage that puts a delay cell on that pin; the 41 clock pins over the 60 ps clock
-  slew limit at TT; the top's sign-off on the result; the flat timing check; and the hand-off
-  views and reports from the new databases. The mean clock insertion at
-  the port registers, 660.5 ps at SS, is 10.5 ps over the specification's 650 ps.
+- The top's sign-off on the third pass's database, which the flow signs, and the hand-off views
+  and reports from it. The mean clock insertion at the port registers, 660.5 ps at SS, is
+  10.5 ps over the specification's 650 ps.
 - `make signoff` in one go from a clean checkout, with the figures of the current RTL on
   record: the run from `6b6e53b` built both levels from an empty build folder and gave the
   lane SIGNOFF PASS except its record check, which still held the lane of `ade11aa`; the
