@@ -1,6 +1,20 @@
 cwe_lane, hand-off reports
 ==========================
 
+At the literal-run RTL
+---------------------
+
+``make handoff reports HANDOFF_THREADS=2`` at commit ``9c1b3e2`` on the lane rebuilt at the RTL
+of ``becbe2c`` (the database that ``signoff run signoff/cwe_lane.toml --record`` signed). Worst
+slack (ps): func setup 165.8 / 417.0 / 481.7 and hold 26.8 / 18.1 / 10.2 at SS / TT / FF; shift
+setup 4563.9 / 4689.9 / 4754.7 and hold 37.6 / 20.8 / 10.2. Rising clock insertion at SS is
+183.7 to 262.1 ps, the late end at ``u_front.u_way0.u_macro`` rclk. The static drop estimate at
+TT reads 6.41 mV (0.92%) on VDD at that macro and 6.20 mV (0.89%) on VSS, within the 1.0%
+limit. The pictures ``cwe_lane_ir_VDD.png`` and ``cwe_lane_ir_VSS.png`` are these reports'.
+
+On the RTL of ``ade11aa``
+-------------------------
+
 ``make handoff-lane`` and ``make reports-lane`` on the lane's routed database of commit ``4931010``
 (the database that ``signoff run signoff/cwe_lane.toml --record`` signed, runs/signoff.csv), run
 at commit ``263d204``. The reports themselves are in ``build/reports/cwe_lane``; these are excerpts.

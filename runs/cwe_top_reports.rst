@@ -1,6 +1,60 @@
 cwe_top, hand-off reports
 =========================
 
+At the literal-run RTL
+---------------------
+
+``make handoff reports HANDOFF_THREADS=2`` at commit ``9c1b3e2`` on the top's third ECO pass
+(``build/top_back/results/asap7/cwe_top/eco3``), with the lane rebuilt at the same RTL. The
+views passed make's checks of the abstract against the pin order file and of each timing view
+at SS, TT and FF (197 inputs and 179 outputs timed, 5 untimed). Worst slack of each mode and
+corner (ps, ``timing_MODE_CORNER.txt``, one corner a session), with the first ECO pass of the RTL
+of ``ade11aa`` (below) in brackets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - setup WNS
+     - hold WNS
+   * - func
+     - slow
+     - 20.4 (8.2)
+     - 15.0 (19.1)
+   * - func
+     - typical
+     - 163.0 (154.0)
+     - 14.9 (7.7)
+   * - func
+     - fast
+     - 214.4 (210.3)
+     - 9.3 (1.0)
+   * - shift
+     - slow
+     - 4307.8 (4334.2)
+     - 30.7 (18.8)
+   * - shift
+     - typical
+     - 4474.5 (4484.3)
+     - 17.8 (16.8)
+   * - shift
+     - fast
+     - 4564.0 (4564.1)
+     - 9.3 (9.5)
+
+The worst setup path at SS runs from ``u_core_reset_sync.reset_out_n`` to
+``u_egress.u_port.read_pointer[0][0]`` D. Rising clock insertion at SS is 558.0 to 784.3 ps,
+the late end at ``u_egress.g_lane[1].u_lane.hold_data[17]``, one of the egress registers whose
+leaf net the second ECO pass split; the port budgets count from 610.6 to 710.4 ps at
+``u_egress.g_lane[0].u_lane.held[54]``. The static drop estimate at TT (``ir.txt``) reads
+12.80 mV (1.83%) on VDD inside lane 7 and 13.00 mV (1.86%) on VSS at a spine cell (``_20200_``,
+404.3 x 154.4 um), within the 2.0% limit, with each lane at 61.51 mW. The pictures below are
+these reports'.
+
+On the RTL of ``ade11aa``
+-------------------------
+
 ``make handoff-top reports-top HANDOFF_THREADS=2`` on the top's signed database, the ECO's first
 pass on the layout of the mended egress (``build/top_back/results/asap7/cwe_top/eco``, ``make
 top-eco`` at ``3a0e519``), run at commit ``d2eb29d`` with ``flow/top/write_netlist.tcl`` added.
