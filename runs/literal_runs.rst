@@ -314,8 +314,8 @@ Third pass
 The third pass (``make top-eco-3``, 12 threads, from ``eco2``) found 11 data pins under 8 ps of
 hold slack on the extracted timing, all in the egress lanes' capture and hold registers, and gave
 them 14 ``HB1xp67`` cells (``hold_last`` SI from +1.7 to +29.5 ps with two). Its hold repair then
-put 12 buffers on the estimate, 23 cells were new, resized or moved, and the detailed route of 75
-nets ended with 0 markers (742 after its first pass).
+took 8 endpoints under 10 ps with 2 buffers on the estimate, 23 cells were new, resized or moved,
+and the detailed route of 75 nets ended with 0 markers (742 after its first pass).
 
 .. list-table::
    :header-rows: 1
