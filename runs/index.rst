@@ -568,3 +568,14 @@ uncertainty, hold at the worst of SS and FF; a dash means the stage did not meas
      - 0 (router)
      - -
      - ``literal_runs.rst``
+   * - top sign-off on the third pass (``signoff run signoff/cwe_top.toml -j 12 --record``)
+     - top
+     - ``d5ca49b``
+     - SIGNOFF PASS, 29 checks; clock slew 48.6 ps at TT, port skew 56.5 ps at FF of 58.8
+     - +0.0204
+     - 0
+     - +0.0093 at FF
+     - -
+     - 0 (drc, lvs and routing pass), 645,199 um
+     - 5,580.4 (30,546 top cells)
+     - ``literal_runs.rst``

@@ -348,6 +348,17 @@ and the detailed route of 75 nets ended with 0 markers (742 after its first pass
 Setup and hold are the final reports' (extracted, lane views); flat figures are ``make
 check-flat-timing``'s, and the clock pins' slew a read of each database at TT with its SPEF.
 
+``signoff run signoff/cwe_top.toml -j 12 --record`` on ``eco3`` (6,729 s, run from ``d5ca49b``'s
+configuration) gives SIGNOFF PASS, 29 checks (frozen, antenna, rebuilt, faults and record not
+applicable). Setup +20.4 ps at SS (``u_core_reset_sync.reset_out_n`` to
+``u_egress.u_port.read_pointer[0][0]`` D), hold +15.0 ps at SS, +14.9 ps at TT and +9.3 ps at
+FF (``u_ingress.u_port.pin_data[83]`` to ``pin_data[99]`` SI, in both modes); clock slew 48.6 ps
+at TT; port registers within 50.0 ps of the mean at SS (660.5 ps), 53.3 ps at TT and 56.5 ps at
+FF (limit 58.8); worst slew 268.3 ps of 320; IR 1.83% VDD and 1.71% VSS; 507.7 mW at TT; drc,
+lvs and routing pass; 30,546 top cells, 5,580.4 um2, 645,199 um of wire; RTL comparison 7 of 7,
+equivalence 6 of 6, bench 17 of 17, coverage 99.8% lines and 99.5% branches, mutants 30 of 30
+and 18 of 20. Its figures replaced those of ``eco2`` in ``runs/signoff.csv``.
+
 Open points
 -----------
 
@@ -360,8 +371,8 @@ Open points
 - That no block passes 4,700 cycles is shown for these streams, not proved for any data. A
   block with three long runs that each meet a drain comes closest; the worst seen is 4,637.
 - The top's second ECO pass has SIGNOFF PASS at this RTL but fails flat timing by 2.2 ps of
-  hold at FF; the third pass, which the flow signs, passes flat timing, and its sign-off is
-  open. The lane has SIGNOFF PASS on it.
+  hold at FF; the third pass, which the flow signs, has SIGNOFF PASS and passes flat timing.
+  The three passes have not yet run one after the other inside a whole ``make signoff``.
 - The port registers' skew at FF is 56.5 ps of the 58.8 ps limit on ``eco2``, with little
   margin for a further pass that moves the tree.
 - ``make check-egress-workloads`` did not build its bench when run as ``make signoff`` runs the

@@ -14,32 +14,25 @@ as a top level (`cwe_top`) that places a hardened lane partition (`cwe_lane`, 8 
 **Status: the RTL changed at commit `26a45d8` (with a rewrite for Icarus at `becbe2c`): the
 next block now loads under the drain, and draining and scanning lanes take turns at the egress.
 It mends lanes that took up to 4,906 cycles a block on streams of literal-run blocks and blocks
-without a match (`runs/literal_runs.rst`). Both benches, coverage, mutants and the literal-run
-check pass on it. Both levels were laid out again at this RTL from an empty build folder, in
-one `make signoff NUM_CORES=11` run from commit `6b6e53b`, and the top's ECO now runs three
-passes (`make top-eco`). The lane has SIGNOFF PASS on it. The top's second pass (`eco2`) has
-SIGNOFF PASS, but the flat timing check fails on it by 2.2 ps of hold at FF; the third pass
-(`eco3`), which the flow now signs, passes flat timing and the other layout checks, and its
-sign-off was running at this commit. Release 1.0 has not been marked.**
+without a match (`runs/literal_runs.rst`). Both levels were laid out again at this RTL from an
+empty build folder (`make signoff NUM_CORES=11` from commit `6b6e53b`), and the top's ECO now
+runs three passes (`make top-eco`). Both levels have SIGNOFF PASS at this RTL: the lane from
+`signoff run signoff/cwe_lane.toml -j 3 --record`, the top on the third pass's database (`eco3`)
+from `signoff run signoff/cwe_top.toml -j 12 --record` with the scripts of commit `7c276c2`.
+Flat timing across both levels and the other layout checks pass on it. The figures below are
+those runs'. A whole `make signoff` in one go at this RTL and release 1.0 are open.**
 
-- The lane at the current RTL (139.212 x 116.370 um) has SIGNOFF PASS from `signoff run
-  signoff/cwe_lane.toml -j 3 --record` (28 checks): setup +165.8 ps at SS, hold +10.2 ps at FF,
-  IR 0.91% VDD, 61.5 mW, 7.4% SLVT (`runs/literal_runs.rst`, Layout).
-- The top at the current RTL: the first ECO pass left one hold miss at SS (-2.6 ps) and 41
-  clock pins over the clock slew limit at TT. The second pass (`make top-eco-2`, scripts of
-  `b026bed`) puts delay cells on data pins under 5 ps of hold and splits the clock leaf nets
-  whose registers stand far from their driver. `signoff run signoff/cwe_top.toml -j 12 --record`
-  on its database gives SIGNOFF PASS (29 checks): setup +20.4 ps at SS, hold +1.7 ps at FF,
-  clock slew 48.6 ps at TT, port registers within 49.9 ps (SS), 53.3 ps (TT) and 56.5 ps (FF)
-  of the mean (limit 58.8), IR 1.83%, 507.7 mW, wire 645,175 um; its figures are the top's rows
-  in `runs/signoff.csv`. `make check-flat-timing` fails on it (func hold -2.2 ps at FF, a scan
-  hop into `u_egress.g_lane[0].u_lane.hold_last` SI). The third pass (`make top-eco-3`) gives
-  11 pins under 8 ps of hold 14 delay cells: final report setup +20.4 ps at SS, hold +15.0 ps
-  at SS and +9.3 ps at FF; flat timing passes (func hold +6.9 ps at FF), as do the floorplan,
-  scan, SLVT and memory checks (`runs/literal_runs.rst`, Third pass).
-- The databases of the RTL of `ade11aa` (both with SIGNOFF PASS, top `--release` at commit
-  `53702a2`) are no longer the RTL's. The layout rows of the table below that name `ade11aa`
-  are theirs.
+- Lane (139.212 x 116.370 um): SIGNOFF PASS, 28 checks; setup +165.8 ps at SS, hold +10.2 ps
+  at FF, IR 0.91% VDD, 61.5 mW, 7.4% SLVT (`runs/literal_runs.rst`, Layout).
+- Top: the first ECO pass left one hold miss at SS (-2.6 ps) and 41 clock pins over the clock
+  slew limit at TT. The second pass puts delay cells on data pins under 5 ps of hold and splits
+  the clock leaf nets whose registers stand far from their driver. It has SIGNOFF PASS as well,
+  but flat timing read one scan hop 2.2 ps short of hold at FF on it. The third pass gives the
+  11 pins under 8 ps of hold 14 delay cells. On its database: SIGNOFF PASS, 29 checks (frozen,
+  antenna, rebuilt, faults and record not applicable); `make check-flat-timing`, top
+  floorplan, scan, SLVT and memory pass (`runs/literal_runs.rst`, Second pass, Third pass).
+- The hand-off views and reports of both levels come from these databases
+  (`runs/cwe_top_reports.rst`, `runs/cwe_lane_reports.rst`).
 
 RTL freeze: the RTL is frozen at commit `3871b35`. From there on an RTL change needs a reason from
 a report, a review or a failing test, given in its commit. Since then the lane's assertions
@@ -57,33 +50,32 @@ that are not draining (commit `26a45d8`), because literal-run streams still took
 Targets and results
 -------------------
 
-The layout figures are those of the signed databases of the RTL of `ade11aa`: the lane's come
-from its `signoff` run on the build of commit `4931010`, the top's from its whole `signoff
---release` run on the `eco` database (commit `53702a2`), unless the row names another run. The
-recorded figures of both are in `runs/signoff.csv`. The throughput, mutant and coverage rows are
-those of the current RTL.
+The layout figures are those of the signed databases at the current RTL: the lane's from its
+`signoff` run on its rebuild (run from `6b6e53b`), the top's from its `signoff` run on the `eco3`
+database, unless the row names another run. The recorded figures of both are in
+`runs/signoff.csv`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 850 MHz at SS, 5% OCV, 35/8 ps uncertainty | lane: setup +87.6 ps at SS, hold +5.1 ps at FF; top: setup +8.2 ps at SS (`u_egress.u_port.port_valid` to `u_egress.u_format.stage1_held[54]`), hold +1.0 ps at FF | `signoff` slack check, both levels |
-| flat timing | both levels flat, SS and FF, both modes | func setup +8.2 ps, func hold +19.1 ps at SS and +0.3 ps at FF, shift hold +18.8 / +8.5 ps | `make check-flat-timing` on the `eco` database (`runs/cwe_top_egress_build.rst`) |
-| clock insertion, port skew | 600 ps at SS, allowed to rise by 50; port registers within 5% of the period of the mean | mean at the port registers 571.8 ps at SS, 440.1 ps at TT, 365.6 ps at FF; worst port register 24.3 ps (SS), 19.3 ps (TT), 18.0 ps (FF) off it; clock slew 43.4 ps at TT (at most 60) | `signoff` clocks check |
-| slew, capacitance | 320 ps, no capacitance miss | no pin over at any corner (worst 272.9 ps at SS, at `_27167_/C`); no capacitance miss (worst 16.2 fF of 23.0) | `signoff` electrical check |
-| hold repair | (cell count) | 917 hold cells after the tree, 179 more at global route, 220 in the ECO | `runs/cwe_top_egress_build.rst` |
-| I/O budgets | 470 ps ingress and egress, 5 ns ring | met in both modes; the worst output path, `egress_valid`, has +126.7 ps at SS | `signoff` slack check, `make reports-top` |
-| routing, DRC, LVS | zero violations, clean | top: drc, lvs and routing pass (the router's checker run afresh finds no marker); wire 630,113 um | `signoff` |
+| core clock | 850 MHz at SS, 5% OCV, 35/8 ps uncertainty | lane: setup +165.8 ps at SS, hold +10.2 ps at FF; top: setup +20.4 ps at SS (`u_core_reset_sync.reset_out_n` to `u_egress.u_port.read_pointer[0][0]`), hold +15.0 ps at SS and +9.3 ps at FF | `signoff` slack check, both levels |
+| flat timing | both levels flat, SS and FF, both modes | func setup +20.4 ps, func hold +15.0 ps at SS and +6.9 ps at FF, shift hold +30.7 / +8.1 ps | `make check-flat-timing` on the `eco3` database (`runs/literal_runs.rst`) |
+| clock insertion, port skew | 600 ps at SS, allowed to rise by 50; port registers within 5% of the period of the mean | mean at the port registers 660.5 ps at SS (10.5 ps over), 512.2 ps at TT, 428.3 ps at FF; worst port register 50.0 ps (SS), 53.3 ps (TT), 56.5 ps (FF) off it; clock slew 48.6 ps at TT (at most 60) | `signoff` clocks check |
+| slew, capacitance | 320 ps, no capacitance miss | no pin over at any corner (worst 268.3 ps at SS, at `_27222_/C`); no capacitance miss (worst 16.4 fF of 23.0) | `signoff` electrical check |
+| hold repair | (cell count) | 1,177 hold cells after the tree, 261 more at global route; in the ECO's second and third passes 15 delay cells on pins and 14 hold buffers | `runs/literal_runs.rst` |
+| I/O budgets | 470 ps ingress and egress, 5 ns ring | met in both modes; the worst output path, `egress_valid`, has +106.4 ps at SS | `signoff` slack check, `make reports-top` |
+| routing, DRC, LVS | zero violations, clean | both levels: drc, lvs and routing pass; top wire 645,199 um | `signoff` |
 | throughput | at most 4,700 cycles per block | 4,500 (worst of workload 4,396, random 4,383, dictionary 4,369, alternating 4,446, literal-run 4,500); longest time of one block in its lane over 24 literal-run streams 4,637 | top testbench at `b958eed`, `make check-egress-workloads`, `runs/literal_runs.rst` |
 | hash to compare | at most 6 cycles | 5 for every position | `make check-latency` |
-| SLVT share | at most 28% per level | lane 8.4%; top 9.3% | `make check-slvt` on the signed databases |
+| SLVT share | at most 28% per level | lane 7.4%; top 8.2% | `make check-slvt` on the signed databases |
 | lane outline | about 1:1.2, 52% start | 139.212 x 116.370 um (1.2 wide to 1 high), 52.16% start | `make check-lane-floorplan` |
 | top outline | about 2:1, channels at most 12 um | 604.848 x 294.740 um (2.05:1), channels 11.988 um | `make check-top-floorplan` |
 | memory | no `fakeram_256x64` | none at either level | `make check-memory` |
-| cells | about 224,000 and 80 macros | 318,429 synthesized (8 x 37,141 + 21,301) and 80 macros, a corrected estimate with its reason in the specification (Levels, Size) | `signoff` size check, `runs/sizing.rst` |
-| scan | full scan, every chain flushed | lane 2 chains of 2,504 and 2,505 flops; top 16 chains with their tails, flushed on the rebuild's placement | `make check-scan` |
-| IR drop | 1.0% lane, 2.0% top | lane 0.91% VDD, 0.80% VSS; top 1.82% VDD, 1.70% VSS (390 bump points a rail, worst inside lanes 7 and 4) | `signoff` ir check |
-| power | activity of the workload | lane 61.3 mW, top 504.2 mW with its lanes, at TT | `signoff` power check |
+| cells | about 224,000 and 80 macros | 319,383 synthesized (8 x 37,182 + 21,927) and 80 macros, a corrected estimate with its reason in the specification (Levels, Size) | `signoff` size check, `runs/sizing.rst` |
+| scan | full scan, every chain flushed | lane 2 chains of 2,505 and 2,506 flops (7,550 shift cycles); top 16 chains of 46,492 flops (8,750 shift cycles), flushed on `eco3` | `make check-scan` |
+| IR drop | 1.0% lane, 2.0% top | lane 0.91% VDD, 0.80% VSS; top 1.83% VDD, 1.71% VSS (390 bump points a rail, worst inside lanes 7 and 4) | `signoff` ir check |
+| power | activity of the workload | lane 61.5 mW, top 507.7 mW with its lanes, at TT | `signoff` power check |
 | RTL comparison | every register paired and equal | top: `rtl` (7 of 7) and `equiv` (6 of 6) pass | `signoff` |
-| mutants, coverage | 26/30 and 14/20 caught, 90% lines and branches | lane 28/30, 16/20, 99.7%/99.7%; top 30/30, 18/20, 99.8%/99.5% | `runs/mutants.rst`, `signoff` coverage and mutants checks at `b958eed` |
+| mutants, coverage | 26/30 and 14/20 caught, 90% lines and branches | lane 28/30, 16/20, 99.7%/99.7%; top 30/30, 18/20, 99.8%/99.5% | `runs/mutants.rst`, `signoff` coverage and mutants checks |
 
 What is closed and what is open
 -------------------------------
@@ -95,14 +87,15 @@ coverage and mutants in CI, the constraints of both modes, the mend of the liter
 with its tests (`make check-egress-workloads`, which fails on the RTL before it), the supply
 bump list generated from the bump pattern (`signoff/bumps.py`, `make check-bumps`), and the
 project's own checks, which each fail on a bad input (`make check-faults`). On the RTL of
-`ade11aa`: both levels from RTL to GDS with SIGNOFF PASS in release runs, flat timing across both
-levels, and the hand-off views and reports by make. `signoff/pending` is empty.
+`ade11aa`: both levels from RTL to GDS with SIGNOFF PASS in release runs. At the current RTL: both
+levels from RTL to GDS with SIGNOFF PASS (lane on its rebuild, top on `eco3`), flat timing
+across both levels, and the hand-off views and reports by make. `signoff/pending` is empty.
 
 Open:
 
-- The top's sign-off on the third pass's database, which the flow signs, and the hand-off views
-  and reports from it. The mean clock insertion at the port registers, 660.5 ps at SS, is
-  10.5 ps over the specification's 650 ps.
+- The mean clock insertion at the port registers, 660.5 ps at SS on `eco3`, is 10.5 ps over
+  the specification's 650 ps. Column 2's clock tap came out about 100 ps after the others at
+  global route, and the tap balance lifts every tap to the latest (`runs/literal_runs.rst`).
 - `make signoff` in one go from a clean checkout, with the figures of the current RTL on
   record: the run from `6b6e53b` built both levels from an empty build folder and gave the
   lane SIGNOFF PASS except its record check, which still held the lane of `ade11aa`; the
@@ -110,7 +103,9 @@ Open:
   when run with the same make arguments beside it (Verilator's build ran make with the
   caller's arguments); it is mended at `ac4851c`, before that run reached its checks. In that
   run the scan check stopped on the new top (ODB-0372 on a net that the ECO marks dont_touch);
-  mended at `bdf336d`, it passes on the `eco` database (16 chains, 8,750 shift cycles).
+  mended at `bdf336d`, it passes on the `eco` database (16 chains, 8,750 shift cycles). The
+  top's second and third ECO passes, which `make top-eco` now runs after the first, have not
+  yet run inside a whole `make signoff`.
 - Release 1.0, which waits for that run.
 
 Known weaknesses: the sign-off bench may not look inside the top, so the time of each block in
@@ -124,9 +119,10 @@ eight mutant survivors at the two levels have no test that can reach them (`runs
 mode shift the project's timing reports (`make reports`) and the flat check leave out every
 register behind a clock gate, since OpenSTA passes no clock edge through a gate whose test
 enable is held at 1, so sign-off's shift figures are the ones that stand
-(`runs/cwe_top_reports.rst`). On the layout of `ade11aa`: the ECO's own detailed route ended
-with 423 markers that a fresh run of the router's checker does not find; hold at FF had 1.0 ps
-in hand at the top and 0.3 ps flat; setup at SS 8.2 ps.
+(`runs/cwe_top_reports.rst`). On the signed top, the first ECO pass's own detailed route ended
+with 3,512 markers that a fresh run of the router's checker does not find; the port registers'
+skew at FF is 56.5 ps of 58.8; hold at FF has 9.3 ps in hand at the top and 6.9 ps flat; setup
+at SS 20.4 ps.
 
 Building and testing
 --------------------
@@ -140,7 +136,7 @@ KLayout. `build/` holds every generated file.
 | `.ci/run` (calls `make ci`) | the test command: both levels' benches, coverage and mutants; the lane's flow through global placement with its floorplan check and early sign-off; the top's netlist with its early sign-off; four-state, latency, SLVT and bump list checks |
 | `make lane-final lane-views` | the lane to GDS, and its views for the top |
 | `make top-final` | the top to GDS, on the lane's views |
-| `make top-eco` | scripted repair on the routed top (`eco`), rerouting only the nets that it changes, written with its final report and GDS; its database is the one that sign-off, the checks and the hand-off read. `top-eco-2` and `top-eco-3` run a further pass from the one before, for a build whose first pass leaves misses (they last ran at commit `3b9c16e`, on the layout of the RTL before `ade11aa`); `make top-eco-reroute` reroutes the first pass's database around the markers that its route left (variant `eco_route`, not read by sign-off); `make top-signed-netlist` writes the signed database's netlist and SPEF again where its final report did not leave them |
+| `make top-eco` | scripted repair on the routed top in three passes, each rerouting only the nets that it changes and written with its final report and GDS: `eco` (`top-eco-1`), then `eco2` (`top-eco-2`: delay cells on data pins under 5 ps of hold, clock leaf splits) and `eco3` (`top-eco-3`: delay cells on data pins under 8 ps of hold), whose database sign-off, the checks and the hand-off read; `make top-eco-reroute` reroutes the first pass's database around the markers that its route left (variant `eco_route`, not read by sign-off); `make top-signed-netlist` writes the signed database's netlist and SPEF again where its final report did not leave them |
 | `make handoff`, `make reports` | the hand-off views of both levels (GDS, abstract, Liberty at SS, TT and FF, netlist, SPEF, SDC of each mode, the top's stand-alone SDCs and pin order file) in `build/handoff`, and timing and IR reports in `build/reports` |
 | `make checks`, `make check-faults` | the project's own checks on the final databases (floorplans, scan shift, four-state, latency, SLVT, flat timing, memory, bumps, literal-run streams), and each on a bad input that must fail |
 | `make signoff NUM_CORES=11` | every level from a clean checkout to GDS and the top's ECO, then `signoff run` on both levels and the project's checks; the lane's sign-off runs beside the top's build and the project's checks beside the top's sign-off, at 3 threads each (`SIGNOFF_SIDE_CORES`) |
