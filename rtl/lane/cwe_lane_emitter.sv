@@ -1,6 +1,7 @@
 // Sequence emitter: FIFO, LZ4 bytes, literal fetch and 16-byte packer
 //
-// Closed sequences wait in an 8-entry FIFO. A prepare stage works out the token and the
+// Closed sequences wait in a 32-entry FIFO, so that the front can go on while the egress
+// holds the lane's beats. A prepare stage works out the token and the
 // length extension bytes, and the emitter then writes the token and literal length bytes,
 // the literals and the offset and match length bytes as chunks of up to 16 bytes. The
 // literals are read back from the history into an 8-word buffer through the macros that
@@ -44,10 +45,10 @@ module cwe_lane_emitter (
   } state_t;
 
   // FIFO
-  logic [7:0][50:0]  fifo;
-  logic [2:0]        fifo_read;
-  logic [2:0]        fifo_write;
-  logic [3:0]        fifo_count;
+  logic [31:0][50:0] fifo;
+  logic [4:0]        fifo_read;
+  logic [4:0]        fifo_write;
+  logic [5:0]        fifo_count;
   logic              fifo_pop;
   logic [50:0]       head;
 
@@ -145,10 +146,10 @@ module cwe_lane_emitter (
 
   // FIFO
   assign head = fifo[fifo_read];
-  // S0 stops at five entries, since the positions in flight and an open extension can
-  // still close three sequences.
-  assign fifo_room = fifo_count <= 4'd4;
-  assign fifo_pop = fifo_count != 4'd0 && (!ready_valid || ready_take);
+  // S0 stops at 29 entries, since the positions in flight and an open extension can still
+  // close three sequences.
+  assign fifo_room = fifo_count <= 6'd28;
+  assign fifo_pop = fifo_count != 6'd0 && (!ready_valid || ready_take);
 
   always_ff @(posedge clk) begin
     if (push) begin
@@ -163,12 +164,12 @@ module cwe_lane_emitter (
       fifo_count <= '0;
     end else begin
       if (push) begin
-        fifo_write <= fifo_write + 3'd1;
+        fifo_write <= fifo_write + 5'd1;
       end
       if (fifo_pop) begin
-        fifo_read <= fifo_read + 3'd1;
+        fifo_read <= fifo_read + 5'd1;
       end
-      fifo_count <= fifo_count + {3'd0, push} - {3'd0, fifo_pop};
+      fifo_count <= fifo_count + {5'd0, push} - {5'd0, fifo_pop};
     end
   end
 
@@ -527,7 +528,7 @@ module cwe_lane_emitter (
 
   always_ff @(posedge clk) begin
     if (checks_on && !reset && block_active) begin
-      assert (!(push && fifo_count == 4'd8));
+      assert (!(push && fifo_count == 6'd32));
     end
   end
 
