@@ -64,7 +64,9 @@
       "+test=ring",
       "+test=order",
       "+test=arbiter",
-      "+test=framing"
+      "+test=framing",
+      "+test=stream_a",
+      "+test=stream_b"
     ]
   },
   "spec": "doc/specification.rst",

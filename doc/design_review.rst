@@ -123,14 +123,18 @@ are those of ``cwe_lane_tb`` and top runs those of ``cwe_top_tb``, selected by
        100 cycles, past the 4,700-cycle bound.
      - medium
      - The next block loads under the drain, behind the emitter's literal reads, so a drain
-       costs its lane only the cycles by which it outlasts that load. The egress then lets
-       draining and scanning lanes take turns by class, so a drain takes at most twice its
-       293 beats and a scanning lane whose long literal run meets a drain still gets every
-       other beat. Blocks start at least 320 cycles apart, so drains meet for a few beats
-       at most.
-     - top ``workload``, the alternating and literal-run phases of ``arbiter``, lane
-       ``overlap``, and ``make check-egress-workloads`` (six streams each of eight and six
-       lanes, one block without a match in two or in four)
+       costs its lane only the cycles by which it outlasts that load. The drain of the lane
+       being loaded takes every egress beat but those of lanes with a credit (one every 4
+       cycles, at most every other beat), so the load keeps the ingress's pace. The
+       emitter's 32-entry FIFO lets a scanning lane's front go on while its literal run
+       waits, and each lane takes its next block no sooner than 4,480 cycles after its last,
+       so loads and drains of different lanes stay apart. Data that lines up long literal
+       runs in most lanes at once still takes a block past the bound (Specification, Cycle
+       budget).
+     - top ``workload``, the alternating and literal-run phases of ``arbiter``,
+       ``stream_a``, ``stream_b``, lane ``overlap``, and ``make check-egress-workloads``
+       (eight sets each of the one-in-two and one-in-four streams with eight and six lanes,
+       of stream a with eight and six lanes and of stream b with eight)
 
 Clocking change
 ---------------

@@ -131,14 +131,19 @@ returned, with the error in its status. Each failing sector adds one to the matc
 counter.
 
 ``ingress_ready`` is low while the core domain is in reset and after it until a lane has
-cleared its tables, and whenever the next block cannot start. A block starts when a lane is
-idle (its input is ready and it has room for one more block descriptor at the top) and at
-least 321 cycles have passed since the previous block started (320 cycles after it, one
-for the dispatch decision). The spacing is the longest egress time of an incompressible
-block, so two lanes drain at once for a few beats at most. The ingress holds two
-beats in its skid buffer, so ``ingress_ready`` can fall with up to two beats already
-accepted, for example the first beat of a block that has to wait. Blocks are dispatched in
-arrival order to the lowest-numbered idle lane.
+cleared its tables, and whenever the next block cannot start, and, within a block, while its
+lane loads it under the drain of the previous block, at that drain's pace. A block starts
+when a lane is idle (its input is ready, it has room for one more block descriptor at the
+top, and at least 4,480 cycles have passed since its previous block started) and at least
+321 cycles have passed since the previous block started (320 cycles after it, one for the
+dispatch decision). The per-lane period holds each lane in sustained operation to one block
+every 4,480 cycles unless its block took longer, so a lane that finishes early does not move
+its next load and drain onto those of other lanes. The spacing spreads the first blocks after
+an idle time, whose lanes are all idle, by more than the egress time of an incompressible
+block. The ingress holds two beats in its skid buffer, so ``ingress_ready`` can fall with up
+to two beats already accepted, for example the first beat of a block that has to wait.
+Blocks are dispatched in arrival order to the lowest-numbered idle lane that is not
+draining, or else the lowest-numbered idle lane.
 
 Framing errors
 ^^^^^^^^^^^^^^
@@ -252,12 +257,21 @@ Egress arbitration between lanes, when several have a beat ready in one cycle:
 
 - a lane that has finished its scan is draining, from its ``out_drain`` (or the arrival of
   its block's last beat) until the last PI beat of that block has left; the other lanes
-  are scanning,
-- when both classes have a beat, the class that was not granted last goes first (a
-  draining lane after reset), so each class gets at least every other beat,
-- within each of the two classes the lanes take turns (round robin, starting after the
-  lane of that class that sent last),
+  are scanning. The lane that the ingress is loading (from its block's first beat until
+  three cycles after the last) is the loading lane, and its drain the loading drain,
+- every lane but the loading one earns a credit every 4 cycles, up to 4, and spends one
+  for each beat it takes with a credit,
+- a beat goes first to a lane with a credit, then to the loading drain, then to a scanning
+  lane, then to another draining lane. While the loading drain has a beat, lanes with a
+  credit take at most every other beat,
+- among lanes with a credit, scanning lanes and other draining lanes, the lanes take turns
+  (round robin, starting after the lane of that group that sent last),
 - a lane is not granted in the cycle after its block's last beat.
+
+So the loading drain takes at least every other beat while it has one, and a lane other
+than the loading one that has a beat passes at most ``4 + 2 * (NUM_LANES - 1)`` beats of
+other lanes (18 with eight lanes) before its own: up to 4 while it earns a credit, and two
+for each other lane while it waits for its turn.
 
 ``egress_valid`` is low while the core domain is in reset.
 
@@ -518,7 +532,10 @@ Where requests meet
        table as if every earlier position had been inserted. Way 0 gets the new position
        and way 1 the old way 0.
    * - history: load beat and any read
-     - Cannot meet. The scan starts only after the last load beat has been written.
+     - A load beat under a drain writes two macros of each copy, and the literal reads use
+       the other two. The load stays nine beats below the literal read point. Candidate,
+       extension and refill reads never meet a load, since the scan starts after the last
+       load beat.
    * - history: candidate windows, extension, current-data refill and literal reads
      - Candidate windows go first, since their timing is fixed. The extension reads of an
        open match come next. The current-data refill of the hash front and then the
@@ -529,8 +546,9 @@ Where requests meet
      - The beat waits in the skid buffer, and ``ingress_ready`` falls a cycle later until
        the block can start.
    * - ingress: several idle lanes for one block
-     - The lowest-numbered idle lane takes it. Blocks start one at a time, so two blocks
-       never compete for a lane.
+     - The lowest-numbered idle lane that is not draining takes it, or else the
+       lowest-numbered idle lane. Blocks start one at a time, so two blocks never compete
+       for a lane.
    * - ingress: ``ingress_first`` and the beat count disagree
      - The count decides where blocks start (see Framing errors).
    * - lane descriptor queue: a new block's descriptor written in the cycle in which the
@@ -539,11 +557,12 @@ Where requests meet
        cycle. A lane that holds two is not idle, so a third is never written. PI errors
        always go to the newest descriptor, which is the block being loaded.
    * - egress: several lanes with a beat
-     - Lanes in their drain (see Egress) and lanes still scanning take turns by class: the
-       class not granted last goes first, a draining lane after a core reset. Each class
-       passes its turn round robin from the lane of that class granted last, and after a
-       core reset both turns start at lane 0. While
-       the output queue has no room, no lane is granted and every lane keeps its beat.
+     - Lanes with a credit go first, then the loading drain, then lanes still scanning,
+       then other drains (see Egress). Lanes with a credit take at most every other beat
+       while the loading drain has one. Each group passes its turn round robin from the
+       lane of that group granted last; after a core reset every lane holds 4 credits and
+       every turn starts at lane 0. While the output queue has no room, no lane is granted
+       and every lane keeps its beat.
    * - egress: two blocks in flight with one tag
      - The engine keeps no state by tag, so both blocks are returned, each whole and in
        order, with the same ``egress_tag``. Telling them apart is left to the buffer

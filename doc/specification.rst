@@ -313,13 +313,15 @@ windows need not be read. S6 drops the positions inside a match with a count of 
 positions still to drop, which equals the rule ``p < next`` because positions reach S6 in
 order.
 
-Emitter. Closed sequences go into an 8-entry FIFO. The emitter writes the token, the
+Emitter. Closed sequences go into a 32-entry FIFO. The emitter writes the token, the
 literal length bytes, the literals (read back from the history, up to two words a cycle,
 through macros left free), the offset and the match length bytes, into a 16-byte packer.
-S0 takes a new position only while the FIFO holds four entries or fewer, because the
+S0 takes a new position only while the FIFO holds 28 entries or fewer, because the
 positions in flight and an open extension can close at most three more sequences. An
 assertion checks that the FIFO never overflows. A beat leaves when 16 bytes are packed or
-the block ends.
+the block ends. A literal run leaves at once when its match closes, up to one beat a cycle,
+and the sequences behind it wait in the FIFO, so the front goes on through about 28 closed
+sequences (some 150 positions of word text) while the emitter waits for the egress.
 
 Drain. At the end of SCAN the emitter writes the last sequence, and the tables are cleared
 by writing zero words to all 128 rows of both tables.
@@ -329,54 +331,75 @@ Cycle budget
 
 A lane's time for a block runs from the start of its load to the start of its next load.
 Since the next load runs under the drain, the drain costs that time only the cycles by
-which it outlasts the load, and the worst blocks are those whose scan stalls:
+which it outlasts the load:
 
 .. list-table::
    :header-rows: 1
 
    * - phase
      - cycles
-   * - LOAD, 256 beats behind the ingress, which strips 4 beats of PI
-     - 260
+   * - LOAD, 256 beats behind the ingress, which strips 4 beats of PI, or behind the rest of
+       the previous block's drain
+     - 260, up to 466 seen
    * - SCAN: 4,096 positions, 7 cycles of fill, and 4 of registers and phase changes
      - 4,107
    * - front stalls while the emitter waits for the egress
-     - 0 to about 300
-   * - DRAIN beyond the next load, and handover
-     - a few cycles to about 330
+     - 0 in most blocks, up to 187 seen
+   * - handover from the load's last beat to the scan
+     - 2
+   * - from the drain's start to the next load: the lane's period, the spacing or another
+       lane's load
+     - 0 to 267 seen
    * - total
-     - about 4,370 plus the stalls, or plus the part of the drain that outlasts the next load
+     - 4,480 in sustained operation, more when a block's own work takes longer
 
-A block without a match never stalls its front, and its drain of 293 egress beats takes
-about 293 cycles with the egress to itself and at most about 590 when lanes still scanning
-take every other beat. The next block's load follows the drain's literal reads, so that
-load takes as long as the drain, and the block behind it stays within 590 + 4,107 = 4,697
-cycles even then. A block that closes a long literal run while the drains of other lanes
-hold the egress stops its front until the run has left: at one beat in two, a run of 1,000
-literals (63 beats) stops it for about 100 cycles. In the literal-run streams of the
-project's egress check (six streams each of eight and six lanes, one block without a match
-in two or in four), the longest block took 4,637 cycles in its lane.
+The figures seen are the largest of any block in the eight sets each of streams a and b
+with eight lanes of the project's egress check, each from its own block.
+
+Three rules keep the parts small together. The loading drain takes every egress beat that
+no lane with a credit takes, and those take at most every other one, so the next load runs
+behind a drain of up to 293 beats at the pace of the ingress unless other lanes send long
+runs, and never at less than half of it; a block without a match never stalls its front.
+Lanes with a credit (one every 4 cycles) go first, so a lane still scanning keeps a steady
+share through another lane's drain, and the 32-entry FIFO lets its front go on while a
+literal run waits. And each lane takes its next block no sooner than 4,480 cycles after its
+last one started: in sustained operation the lanes start blocks at a fixed pace, and a lane
+that finishes early does not move its next load and drain onto those of another lane, so
+loads seldom wait for the port and drains seldom meet. A lane whose block took longer than
+4,480 cycles takes its next block as soon as it can, so a late block is not made later.
+
+The longest time of a block in its lane over the project's literal-run streams (make
+check-egress-workloads: eight sets each of the one-in-two and one-in-four streams with eight
+and six lanes, and of the 80-block streams a with eight and six lanes and b with eight) is
+4,633 cycles, and over 16 further sets each of stream a with eight and six lanes and of
+stream b with eight lanes 4,619 (see the run record of the literal-run streams).
+
+The bound is not kept for any data whatever. One lane's long literal run leaves only when
+its match closes, and the egress sends one beat a cycle. Data whose runs close in most
+lanes within a few cycles of each other, each run followed by text that closes a sequence
+every few positions, makes those runs share the egress, and the last to finish stops its
+front for longer than the FIFO covers. With seven lanes closing runs of 1,000 to 3,000
+literals together, the last of them would wait for some 900 beats and its block would take
+about 5,000 cycles. The streams above do not line runs up in this way.
 
 The SCAN time is the same for any data, as long as the front does not stall: with
 ``out_ready`` high, ``out_drain`` rises exactly 4,107 cycles after the edge that takes
 ``in_last`` (4,103 of scan and 4 of registers and phase changes). At the top, with
 ``egress_ready`` high, the first egress beat of a block without a match leaves 4,119 cycles
-after its last ingress beat, or 4,120 when another lane takes its turn in that cycle. A
-block that loaded under the previous block's drain starts its scan only after that drain,
-so its first egress beat can leave later, by at most the cycles from its last ingress beat
-to the drain's end plus one. The testbenches hold the first two numbers exactly and the
-last as a bound. Repetitive
-data closes long matches, whose extension keeps the candidate reads quiet, and random data
-passes a candidate's tag one time in eight. The dictionary case, a new 8-byte match at
-every word, reads both windows in every cycle and is run by the testbench as the hardest.
+after its last ingress beat, or later by the cycles in which beats of other lanes leave
+before it, since lanes with a credit go first. A block that loaded under the previous
+block's drain starts its scan only after that drain, so its first egress beat can leave
+later, by at most the cycles from its last ingress beat to the drain's end plus one. The
+testbenches hold the first number exactly and the others as bounds. Repetitive data closes
+long matches, whose extension keeps the candidate reads quiet, and random data passes a
+candidate's tag one time in eight. The dictionary case, a new 8-byte match at every word,
+reads both windows in every cycle and is run by the testbench as the hardest.
 
 An incompressible block takes 293 egress beats (258 of data, its PI and the padding of
 its last sector), about 293 cycles with the egress to itself. Blocks start at least 321
-cycles apart, so scans end at least that far apart and a drain meets the next one for a
-few beats at most. Without the spacing, the first round of a
-stream of random blocks ends its scans 260 cycles apart, and the overlapping drains slow
-each other by up to 350 cycles. The spacing costs nothing in steady operation, since eight
-lanes need a block only every 590 cycles or so.
+cycles apart, so the first blocks after an idle time, whose lanes are all idle, end their
+scans that far apart and their drains meet for a few beats at most. In sustained operation
+the lanes' periods keep the starts apart.
 
 Top
 ---
@@ -396,7 +419,9 @@ records the errors for the block.
 The data halves are realigned to 16-byte beats (odd sectors start in the middle of a beat),
 giving 256 beats a block. The first beat of a block picks the lowest-numbered idle lane
 that is not draining, or the lowest-numbered idle lane if all idle lanes drain, since a
-load under a drain can go no faster than the drain. The beats go out on a 128-bit bus that is broadcast to every lane, with a valid for
+load under a drain can go no faster than the drain. Blocks start at least 321 cycles apart,
+and each lane at least 4,480 cycles after its previous block (a down counter for each lane,
+loaded at the block's first beat). The beats go out on a 128-bit bus that is broadcast to every lane, with a valid for
 each lane. Each lane has a two-entry queue of block descriptors at the top (tag, reference
 tag and the two PI error flags). An entry is written when the block starts, its flags as
 the sector checks settle, and it is freed when the egress's format stage takes the block's
@@ -404,11 +429,13 @@ final beat, the cycle after the arbiter granted it. That beat can still wait in 
 queue and the port register, so up to five blocks whose descriptors are freed are not yet
 returned.
 A lane is idle for dispatch when its ``in_ready`` is high, no block of the ingress is on
-its way to it, and an entry is free, so a lane can take its next block while it drains and
+its way to it, its period has passed, and an entry is free, so a lane can take its next block while it drains and
 while the egress still pads the previous one. After a core reset each lane counts as busy
 until its ``in_ready`` has been seen low once. Within a block, the ingress takes a beat from
 its port only while the registered ``in_ready`` of the block's lane is high, so a lane that
-loads under its drain holds the ingress back to the pace of its literal reads. The beats
+loads under its drain holds the ingress back to the pace of its literal reads. The lane
+that the ingress loads, from its block's first beat until three cycles after the last, is
+the loading lane for the egress arbiter. The beats
 already taken still reach the lane, at most three edges after that register sampled
 ``in_ready`` low.
 
@@ -429,18 +456,21 @@ consumes the block's last beat. The draining class passes to the next block at t
 previous block's final beat. The descriptor is popped the cycle after that beat is granted,
 so the arbiter skips that lane for one cycle, since its next beat would read the old tag.
 
-The arbiter serves draining lanes and lanes still scanning in turn. A lane still scanning
-sends a beat every 17 cycles or so through dense data, and after a long literal run it
-sends the whole run at once: a run of 1,000 literals is 63 beats. It has only a few beats
-of buffering (the egress's capture and holding registers and the emitter's FIFO), so while
-it waits its front stops. A drain, on the other hand, has time to spare, since the next
-block's load runs under it. So while lanes of both classes have a beat, the classes
-alternate, each with a round robin turn of its own, and a class with no beat leaves every
-turn to the other. A drain then takes at most twice its 293 beats, and a scanning lane
-whose run meets a drain gets at least every other beat. Serving drains first with one turn
-in twelve for the others, as the engine did before its loads ran under the drains, held a
-scanning lane for most of a drain, about 300 cycles, each time a run met one, and blocks
-of three runs of 1,000 literals took up to 4,934 cycles in their lane.
+The arbiter has four groups. A lane still scanning sends a beat every 17 cycles or so
+through dense data, and after a long literal run it sends the whole run at once: a run of
+1,000 literals is 63 beats. It holds only a few beats itself (the egress's capture and
+holding registers and the emitter's FIFO), so a lane that waits too long stops its front.
+The drain of the loading lane sets the pace of the ingress, since the next block's load
+runs behind its literal reads. Other drains and the padding of finished blocks have time
+to spare, but must not wait without end. So every lane but the loading one earns a credit
+every 4 cycles, up to 4, and a lane with a credit and a beat goes first; these lanes take
+turns round robin and, while the loading drain has a beat, at most every other beat. The
+loading drain takes the beats left, then lanes still scanning (round robin), then other
+drains (round robin). The loading drain thus takes at least every other beat, and almost
+every beat unless lanes send long runs, and any other lane with a beat passes at most
+``4 + 2 * (NUM_LANES - 1)`` beats of others before its own. An assertion in the arbiter
+checks the first of these, and the top testbench the second for drains without a match and
+for the padding of finished blocks.
 
 Ring node
 ^^^^^^^^^

@@ -19,7 +19,7 @@ EXPECT_FAILURE = scripts/expect_failure.sh
 .PHONY: check-lane-floorplan check-top-floorplan check-top-floorplan-bad
 .PHONY: check-fourstate check-fourstate-bad check-latency check-latency-bad check-slvt check-slvt-bad
 .PHONY: check-scan check-scan-bad check-flat-timing check-flat-timing-bad check-bumps check-bumps-bad
-.PHONY: check-egress-workloads check-egress-workloads-bad
+.PHONY: check-egress-workloads check-egress-workloads-bad check-drain-share-bad
 
 # Every check runs, even after one has failed, and a line for each closes the output
 PROJECT_CHECKS = check-lane-floorplan check-top-floorplan check-scan check-fourstate check-latency \
@@ -29,7 +29,7 @@ checks:
 	MAKE="$(MAKE)" CHECK_LOGS=$(CHECK_BUILD)/logs scripts/run_checks.sh $(PROJECT_CHECKS)
 
 check-faults: check-top-floorplan-bad check-fourstate-bad check-latency-bad check-slvt-bad check-scan-bad \
-  check-flat-timing-bad check-bumps-bad check-egress-workloads-bad
+  check-flat-timing-bad check-bumps-bad check-egress-workloads-bad check-drain-share-bad
 
 # Sign-off's supply bump list against the bump pattern on the locked outline
 TOP_DIE_SIZE = 604.848 294.740
@@ -83,19 +83,50 @@ check-latency:
 check-latency-bad:
 	WORK_DIR=$(CHECK_BUILD)/latency_bad $(EXPECT_FAILURE) "positions over the bound" scripts/latency/run.sh 4
 
-# Lane time per block on literal-run streams: six seeds, one random block in two or in four, eight and six lanes
+# Lane time per block on literal-run streams, eight seeds each: one random block in two or in
+# four between blocks of three 1,000-literal runs, with eight and six lanes, and the 80-block
+# streams a (eight and six lanes) and b (eight lanes)
 check-egress-workloads:
 	WORK_DIR=$(CHECK_BUILD)/egress_workloads scripts/egress_workloads.sh
 
-# The RTL from before loads ran under the drains, whose literal-run blocks take over 4,700 cycles in their lane
+# Two older RTLs on which blocks take over 4,700 cycles in their lane: the one from before loads
+# ran under the drains, on the one-in-two stream, and the one from before the 32-entry sequence
+# FIFO and the loading drain's priority, on stream a with eight and six lanes and stream b
 EGRESS_WORKLOADS_BAD := $(CHECK_BUILD)/egress_workloads_bad
 EGRESS_WORKLOADS_OLD_RTL ?= d458606
+EGRESS_WORKLOADS_STREAM_RTL ?= 4ea53be
+
+define egress_workloads_bad
+	rm -rf $(EGRESS_WORKLOADS_BAD)/$(1) && mkdir -p $(EGRESS_WORKLOADS_BAD)/$(1)
+	git archive $(2) rtl | tar -x -C $(EGRESS_WORKLOADS_BAD)/$(1)
+	RTL_DIR=$(EGRESS_WORKLOADS_BAD)/$(1)/rtl WORK_DIR=$(EGRESS_WORKLOADS_BAD)/$(1) WORKLOAD_SEEDS=$(4) WORKLOAD_RUNS=$(3) \
+	  $(EXPECT_FAILURE) "FAIL n$(lastword $(subst :, ,$(3)))_$(firstword $(subst :, ,$(3)))_s$(4): longest lane time [0-9]+, [1-9][0-9]* blocks over 4700" \
+	  scripts/egress_workloads.sh
+endef
 
 check-egress-workloads-bad:
-	rm -rf $(EGRESS_WORKLOADS_BAD)/rtl && mkdir -p $(EGRESS_WORKLOADS_BAD)
-	git archive $(EGRESS_WORKLOADS_OLD_RTL) rtl | tar -x -C $(EGRESS_WORKLOADS_BAD)
-	RTL_DIR=$(EGRESS_WORKLOADS_BAD)/rtl WORK_DIR=$(EGRESS_WORKLOADS_BAD) WORKLOAD_SEEDS=1 WORKLOAD_PERIODS=2 WORKLOAD_LANES=8 \
-	  $(EXPECT_FAILURE) "FAIL n8_p2_s1: longest lane time [0-9]+, [1-9][0-9]* blocks over 4700" scripts/egress_workloads.sh
+	$(call egress_workloads_bad,p2_8,$(EGRESS_WORKLOADS_OLD_RTL),p2:8,1)
+	$(call egress_workloads_bad,a_8,$(EGRESS_WORKLOADS_STREAM_RTL),a:8,1)
+	$(call egress_workloads_bad,a_6,$(EGRESS_WORKLOADS_STREAM_RTL),a:6,2)
+	$(call egress_workloads_bad,b_8,$(EGRESS_WORKLOADS_STREAM_RTL),b:8,1)
+
+# The arbiter with draining lanes barred from credits (one line of rtl/top changed by sed), on
+# which the top testbench's bounds on the beats that pass a drain without a match and the
+# padding of a finished block must fail
+DRAIN_SHARE_BAD := $(CHECK_BUILD)/drain_share_bad
+DRAIN_SHARE_LINE := assign due_request  = request & ~loading & credited;
+
+check-drain-share-bad:
+	rm -rf $(DRAIN_SHARE_BAD) && mkdir -p $(DRAIN_SHARE_BAD)
+	cp -r rtl $(DRAIN_SHARE_BAD)/rtl
+	sed -i 's/$(DRAIN_SHARE_LINE)/assign due_request  = request \& ~drain \& ~loading \& credited;/' \
+	  $(DRAIN_SHARE_BAD)/rtl/top/cwe_egress_arbiter.sv
+	@if [ "$$(diff rtl/top/cwe_egress_arbiter.sv $(DRAIN_SHARE_BAD)/rtl/top/cwe_egress_arbiter.sv | grep -c '^>')" != 1 ]; then \
+	  echo "check-drain-share-bad: FAIL the arbiter has no line '$(DRAIN_SHARE_LINE)' to change"; exit 1; \
+	fi
+	RTL_DIR=$(DRAIN_SHARE_BAD)/rtl WORK_DIR=$(DRAIN_SHARE_BAD) WORKLOAD_SEEDS=1 WORKLOAD_RUNS=b:8 \
+	  $(EXPECT_FAILURE) "without a match let [0-9]+ beats of other blocks pass between two of its drain beats" \
+	  scripts/egress_workloads.sh
 
 # SLVT at most 28% of the standard cells of each level
 SLVT_FILES ?= cwe_lane=$(CHECK_LANE_DB) cwe_top=$(CHECK_TOP_DB)

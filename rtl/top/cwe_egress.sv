@@ -14,6 +14,7 @@ module cwe_egress #(
   input  logic [13*NUM_LANES-1:0]   lane_out_length,
   input  logic [NUM_LANES-1:0]      lane_out_drain,
   input  logic [NUM_LANES-1:0]      lane_waking,
+  input  logic [NUM_LANES-1:0]      lane_loading,
 
   input  logic [8*NUM_LANES-1:0]    lane_block_tag,
   input  logic [32*NUM_LANES-1:0]   lane_block_ref_tag,
@@ -100,6 +101,7 @@ module cwe_egress #(
     .rst_n   (rst_n),
     .request (eligible),
     .drain   (drain),
+    .loading (lane_loading),
     .room    (room),
     .grant   (grant)
   );

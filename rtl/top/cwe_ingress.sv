@@ -24,6 +24,7 @@ module cwe_ingress #(
   output logic [31:0]               lane_in_ref_tag,
 
   output logic [NUM_LANES-1:0]      lane_waking,
+  output logic [NUM_LANES-1:0]      lane_loading,
   output logic [NUM_LANES-1:0]      lane_check,
 
   output logic                      guard_error,
@@ -101,6 +102,7 @@ module cwe_ingress #(
     .lane_idle          (lane_idle),
     .lane_pick          (lane_pick),
     .lane_waking        (lane_waking),
+    .lane_loading       (lane_loading),
     .lane_ready         (lane_ready),
     .lane_in_ready      (lane_in_ready),
     .lane_drain         (lane_drain),

@@ -1,13 +1,14 @@
 // Ingress PI strip, realignment and dispatch.
 // Odd sectors start mid-beat, so their beats leave as the low half of the current beat over
 // the high half of the one before. A block goes to the lowest-numbered idle lane that is not
-// draining, or else to the lowest-numbered idle lane, and blocks start at least 320 cycles
-// apart. The lane stays chosen until three cycles after its block's last beat has left the
-// check stage, when its registered in_ready shows the lane's answer to that beat. After a
-// core reset a lane is waking until its in_ready is seen low, because a lane whose clock was
-// stopped in reset still shows its old outputs for a few cycles after the top has left reset.
-// The registered in_ready also gates the check stage's take within a block (lane_ready), so
-// a lane that loads under its drain holds the ingress back.
+// draining, or else to the lowest-numbered idle lane. Blocks start at least 320 cycles apart,
+// and a lane takes its next block no sooner than 4,480 cycles after its last one started. The
+// lane stays chosen (and loading, for the egress arbiter) until three cycles after its block's
+// last beat has left the check stage, when its registered in_ready shows the lane's answer to
+// that beat. After a core reset a lane is waking until its in_ready is seen low, because a lane
+// whose clock was stopped in reset still shows its old outputs for a few cycles after the top
+// has left reset. The registered in_ready also gates the check stage's take within a block
+// (lane_ready), so a lane that loads under its drain holds the ingress back.
 module cwe_ingress_dispatch #(
   parameter int NUM_LANES = 8
 ) (
@@ -28,6 +29,7 @@ module cwe_ingress_dispatch #(
   output logic [NUM_LANES-1:0]    lane_pick,
   output logic [NUM_LANES-1:0]    lane_waking,
   output logic [NUM_LANES-1:0]    lane_ready,
+  output logic [NUM_LANES-1:0]    lane_loading,
 
   input  logic [NUM_LANES-1:0]    lane_in_ready,
   input  logic [NUM_LANES-1:0]    lane_drain,
@@ -46,6 +48,8 @@ module cwe_ingress_dispatch #(
   logic [NUM_LANES-1:0] sent_last [3];
   logic [NUM_LANES-1:0] idle;
   logic [NUM_LANES-1:0] idle_free;
+  logic [12:0]          period_left [NUM_LANES];
+  logic [NUM_LANES-1:0] period_done;
   logic [8:0]           since_start;
   logic                 spaced;
   logic [63:0]          held;
@@ -58,6 +62,7 @@ module cwe_ingress_dispatch #(
   end
 
   assign lane_ready = in_ready;
+  assign lane_loading = chosen;
 
   // The lane of a block's last beat, one, two and three cycles after the check stage
   always_ff @(posedge clk) begin
@@ -90,8 +95,31 @@ module cwe_ingress_dispatch #(
     end
   end
 
+  // A lane's period. In sustained operation each lane then starts a block every 4,480 cycles
+  // unless its block took longer, so a lane that finishes early keeps its place in time and
+  // does not move its next load and drain onto those of the other lanes.
+  localparam logic [12:0] PERIOD = 13'd4480;
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < NUM_LANES; lane++) begin
+      if (!rst_n) begin
+        period_left[lane] <= '0;
+      end else if (beat_valid && beat_first && beat_lane[lane]) begin
+        period_left[lane] <= PERIOD - 13'd2;
+      end else if (period_left[lane] != 13'd0) begin
+        period_left[lane] <= period_left[lane] - 13'd1;
+      end
+    end
+  end
+
+  always_comb begin
+    for (int lane = 0; lane < NUM_LANES; lane++) begin
+      period_done[lane] = period_left[lane] == 13'd0;
+    end
+  end
+
   // The lane also needs a free descriptor, since the egress may still pad its last block
-  assign idle = in_ready & ~chosen & ~lane_waking & ~lane_queue_full;
+  assign idle = in_ready & ~chosen & ~lane_waking & ~lane_queue_full & period_done;
   assign idle_free = idle & ~draining;
 
   function automatic logic [NUM_LANES-1:0] first_one(logic [NUM_LANES-1:0] vector);

@@ -75,6 +75,7 @@ module cwe_top #(
   logic [NUM_LANES-1:0]      lane_block_done;
   logic [NUM_LANES-1:0]      lane_check;
   logic [NUM_LANES-1:0]      lane_waking;
+  logic [NUM_LANES-1:0]      lane_loading;
 
   logic                      guard_error;
   logic                      ref_error;
@@ -146,6 +147,7 @@ module cwe_top #(
     .lane_in_tag        (lane_in_tag),
     .lane_in_ref_tag    (lane_in_ref_tag),
     .lane_waking        (lane_waking),
+    .lane_loading       (lane_loading),
     .lane_check         (lane_check),
     .guard_error        (guard_error),
     .ref_error          (ref_error)
@@ -231,6 +233,7 @@ module cwe_top #(
     .lane_out_length    (lane_out_length),
     .lane_out_drain     (lane_out_drain),
     .lane_waking        (lane_waking),
+    .lane_loading       (lane_loading),
     .lane_block_tag     (lane_block_tag),
     .lane_block_ref_tag (lane_block_ref_tag),
     .lane_guard_flags   (lane_guard_flags),

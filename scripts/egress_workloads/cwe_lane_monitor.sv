@@ -77,11 +77,10 @@ module cwe_lane_monitor #(
     over = 0;
   endtask
 
-  // The first round is left out, since its blocks wait for the spacing of the idle lanes
   task automatic judge_lane_time(input int lane);
     longint time_in_lane;
     time_in_lane = cycle - lane_start[lane];
-    if (lane_block[lane] < NUM_LANES || lane_start[lane] <= last_disturbance) begin
+    if (lane_start[lane] <= last_disturbance) begin
       return;
     end
     if ($test$plusargs("verbose")) begin

@@ -12,7 +12,7 @@ module cwe_top_tb;
   localparam int BLOCK_BYTES = 4096;
   localparam int INGRESS_BEATS = 260;
   localparam int CASE_WORDS = 258;
-  localparam int MAX_BLOCKS = 40;
+  localparam int MAX_BLOCKS = 80;
   localparam int MAX_EGRESS_BYTES = 4688;
   localparam logic [5:0] RING_NODE = 6'h2A;
   localparam real RING_PERIOD = 10.0;
@@ -24,10 +24,13 @@ module cwe_top_tb;
   localparam int ACCEPT_EARLIEST = 128;
   localparam int ACCEPT_LIMIT = 150;
 
-  // Once a block's last compressed byte has left, its lane has finished, and its padding and PI must not wait behind
-  // lanes that finish later. Round robin lets each other lane pass one beat between two of its beats, so we allow
-  // three rounds.
-  localparam int TAIL_WAIT_LIMIT = 3 * NUM_LANES;
+  // A lane that is not loading earns a credit every 4 cycles, and a lane with a credit and a beat takes its turn among
+  // such lanes, one at least every other cycle. So between two beats of a block whose lane has a beat, at most 4
+  // beats pass while its lane earns a credit and two for each other lane while it waits for its turn. That holds for
+  // the padding and PI of a block whose compressed bytes have all left, and for a drain without a match, whose lane
+  // has a beat in every cycle but the one after its first.
+  localparam int CREDIT_PERIOD = 4;
+  localparam int TAIL_WAIT_LIMIT = CREDIT_PERIOD + 2 * (NUM_LANES - 1);
 
   localparam int RING_ANSWER_LIMIT = 40;
 
@@ -49,11 +52,8 @@ module cwe_top_tb;
   // previous block, and the egress beat with its last byte leaves after its lane's drain has ended. The latest such
   // beat therefore stands in for the drain's end, which can only widen the bound. With no such block the fixed time
   // is held.
-  // In the drain, draining lanes and lanes still scanning alternate whenever both have a beat, and the drain has a
-  // beat in every cycle but the one after its first, so no two scanning beats follow each other. A beat is surely a
-  // scanning one when it leaves before its block's last ingress beat plus the scan time, since its lane's out_drain
-  // cannot rise earlier. Later beats of blocks with a match may belong to either class, so they count as draining
-  // ones, which again can only widen the bounds.
+  // The first egress beat may also wait while beats of other lanes leave in every cycle, since lanes with a credit take
+  // turns before a drain: each cycle of delay must carry another block's beat.
   localparam int INCOMPRESSIBLE_LENGTH = 4114;
   localparam int INCOMPRESSIBLE_BEATS = 293;
   localparam int INCOMPRESSIBLE_FIRST_OUT = 4119;
@@ -233,16 +233,16 @@ module cwe_top_tb;
   longint     block_first_out [0:MAX_BLOCKS-1];
   longint     block_data_out [0:MAX_BLOCKS-1];
   int         other_beats [0:MAX_BLOCKS-1];
-  int         scanning_beats [0:MAX_BLOCKS-1];
-  int         scanning_pairs [0:MAX_BLOCKS-1];
-  bit         share_before_first [0:MAX_BLOCKS-1];
+  int         drain_gap [0:MAX_BLOCKS-1];
+  int         longest_drain_gap [0:MAX_BLOCKS-1];
+  int         busy_before_first [0:MAX_BLOCKS-1];
   longint     block_begun [0:MAX_BLOCKS-1];
   bit         start_waited [0:MAX_BLOCKS-1];
   int         tag_block [0:255];
   logic [7:0] egress_bytes [0:MAX_BLOCKS*MAX_EGRESS_BYTES-1];
   int         first_after_reset = 0;
   longint     previous_beat_cycle = -1;
-  bit         previous_beat_scanning = 1'b0;
+  longint     busy_since = -1;
   int         completed = 0;
   int         lost = 0;
   int         blocks_since_reset = 0;
@@ -500,10 +500,6 @@ module cwe_top_tb;
     decode_block(block, length);
   endtask
 
-  function automatic bit surely_scanning(input int block, input longint cycle);
-    return cycle < block_loaded[block] + SCAN_CYCLES;
-  endfunction
-
   // Core side: ingress driver, egress sink and their checks
   bit traffic_on = 1'b0;
   int send_block = 0;
@@ -569,26 +565,28 @@ module cwe_top_tb;
     end
     block_beats[block] = index + 1;
     tail_wait[block] = 0;
+    // busy_since is the first cycle of the unbroken run of egress beats that ends with this one
+    if (previous_beat_cycle != core_cycle - 1) begin
+      busy_since = core_cycle;
+    end
     if (index == 0) begin
       block_first_out[block] = core_cycle;
-      share_before_first[block] = previous_beat_cycle == core_cycle - 1;
+      busy_before_first[block] = int'(core_cycle - busy_since);
     end
+    if (drain_gap[block] > longest_drain_gap[block]) begin
+      longest_drain_gap[block] = drain_gap[block];
+    end
+    drain_gap[block] = 0;
     if (index == last_data_beat(case_length(block))) begin
       block_data_out[block] = core_cycle;
     end
     for (int other = 0; other < block_total; other++) begin
       if (other != block && block_state[other] == IN_FLIGHT && block_beats[other] > 0) begin
         other_beats[other]++;
-        if (surely_scanning(block, core_cycle)) begin
-          scanning_beats[other]++;
-          if (previous_beat_cycle == core_cycle - 1 && previous_beat_scanning) begin
-            scanning_pairs[other]++;
-          end
-        end
+        drain_gap[other]++;
       end
     end
     previous_beat_cycle = core_cycle;
-    previous_beat_scanning = surely_scanning(block, core_cycle);
     if (egress_last && egress_policy == ALWAYS && case_length(block) == INCOMPRESSIBLE_LENGTH) begin
       check_drain(block);
     end
@@ -644,7 +642,6 @@ module cwe_top_tb;
     longint idle;
     longint drain_cycles;
     int previous;
-    int draining_beats;
     first_out = block_first_out[block] - block_loaded[block];
     previous = -1;
     late = 0;
@@ -657,30 +654,27 @@ module cwe_top_tb;
       end
     end
     drain_cycles = core_cycle - block_first_out[block] + 1;
-    draining_beats = INCOMPRESSIBLE_BEATS + other_beats[block] - scanning_beats[block];
     idle = drain_cycles - INCOMPRESSIBLE_BEATS - other_beats[block];
     if ($test$plusargs("verbose")) begin
-      $display("DRAIN block %0d first out %0d late %0d (block %0d), %0d cycles, %0d beats of other blocks, %0d of them scanning, %0d scanning pairs",
-               block, first_out, late, previous, drain_cycles, other_beats[block], scanning_beats[block], scanning_pairs[block]);
+      $display("DRAIN block %0d first out %0d late %0d (block %0d), %0d cycles, %0d beats of other blocks, at most %0d between two of its beats",
+               block, first_out, late, previous, drain_cycles, other_beats[block], longest_drain_gap[block]);
     end
-    if (late == 0 && first_out != INCOMPRESSIBLE_FIRST_OUT
-        && !(first_out == INCOMPRESSIBLE_FIRST_OUT + 1 && share_before_first[block])) begin
-      fail($sformatf("block %0d (tag %h) without a match sent its first egress beat %0d cycles after its last ingress beat, not %0d%s",
+    // Each cycle by which the first beat is later than its time must have carried another block's beat
+    if (late == 0 && (first_out < INCOMPRESSIBLE_FIRST_OUT
+                      || first_out > INCOMPRESSIBLE_FIRST_OUT + busy_before_first[block])) begin
+      fail($sformatf("block %0d (tag %h) without a match sent its first egress beat %0d cycles after its last ingress beat, not %0d to %0d",
                      block, block_tag[block], first_out, INCOMPRESSIBLE_FIRST_OUT,
-                     share_before_first[block] ? $sformatf(" or %0d", INCOMPRESSIBLE_FIRST_OUT + 1) : ""));
+                     INCOMPRESSIBLE_FIRST_OUT + busy_before_first[block]));
     end
-    if (late != 0 && (first_out < INCOMPRESSIBLE_FIRST_OUT || first_out > INCOMPRESSIBLE_FIRST_OUT + late + share_before_first[block])) begin
+    if (late != 0 && (first_out < INCOMPRESSIBLE_FIRST_OUT
+                      || first_out > INCOMPRESSIBLE_FIRST_OUT + late + busy_before_first[block])) begin
       fail($sformatf("block %0d (tag %h) without a match, loaded while block %0d was in flight, sent its first egress beat %0d cycles after its last ingress beat, not %0d to %0d",
                      block, block_tag[block], previous, first_out, INCOMPRESSIBLE_FIRST_OUT,
-                     INCOMPRESSIBLE_FIRST_OUT + late + share_before_first[block]));
+                     INCOMPRESSIBLE_FIRST_OUT + late + busy_before_first[block]));
     end
-    if (scanning_pairs[block] != 0) begin
-      fail($sformatf("block %0d (tag %h) without a match saw two scanning lanes' beats in a row %0d times in its drain",
-                     block, block_tag[block], scanning_pairs[block]));
-    end
-    if (scanning_beats[block] > draining_beats) begin
-      fail($sformatf("block %0d (tag %h) without a match gave %0d egress cycles of its %0d-cycle drain to scanning lanes, over the %0d beats of draining lanes",
-                     block, block_tag[block], scanning_beats[block], drain_cycles, draining_beats));
+    if (longest_drain_gap[block] > TAIL_WAIT_LIMIT) begin
+      fail($sformatf("block %0d (tag %h) without a match let %0d beats of other blocks pass between two of its drain beats, over %0d",
+                     block, block_tag[block], longest_drain_gap[block], TAIL_WAIT_LIMIT));
     end
     if (idle > INCOMPRESSIBLE_IDLE) begin
       fail($sformatf("block %0d (tag %h) without a match lost %0d egress cycles in its drain to idle cycles",
@@ -1098,9 +1092,9 @@ module cwe_top_tb;
       block_first_out[block] = 0;
       block_data_out[block] = -1;
       other_beats[block] = 0;
-      scanning_beats[block] = 0;
-      scanning_pairs[block] = 0;
-      share_before_first[block] = 1'b0;
+      drain_gap[block] = 0;
+      longest_drain_gap[block] = 0;
+      busy_before_first[block] = 0;
       block_begun[block] = 0;
       start_waited[block] = 1'b0;
     end
@@ -1616,10 +1610,28 @@ module cwe_top_tb;
   task automatic run_literal_runs();
     open_phase();
     case_set = "literal_runs";
-    block_total = MAX_BLOCKS;
+    block_total = 40;
     print_figure = 1'b1;
     $display("literal runs: %0d blocks of case set %s", block_total, case_set);
     load_cases();
+    send_limit = block_total;
+    wait_all_blocks();
+    check_round_times();
+    close_phase();
+  endtask
+
+  // Ten rounds of blocks without a match, blocks that close literal runs of 600 to 1,400 bytes between stretches of
+  // text, and in stream b ordinary blocks too, with PI errors in some input sectors
+  task automatic run_literal_stream(input string name);
+    open_phase();
+    case_set = name;
+    block_total = 80;
+    print_figure = 1'b1;
+    $display("literal stream: %0d blocks of case set %s", block_total, case_set);
+    load_cases();
+    for (int block = 0; block < block_total; block++) begin
+      find_stream_errors(block);
+    end
     send_limit = block_total;
     wait_all_blocks();
     check_round_times();
@@ -1716,6 +1728,8 @@ module cwe_top_tb;
     // The literal-run stream alone, for the project's lane-count runs
     if (test_name == "literal_runs") begin
       run_literal_runs();
+    end else if (test_name == "stream_a" || test_name == "stream_b") begin
+      run_literal_stream(test_name);
     end else begin
       open_phase();
       select_run();
