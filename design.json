@@ -64,9 +64,7 @@
       "+test=ring",
       "+test=order",
       "+test=arbiter",
-      "+test=framing",
-      "+test=stream_a",
-      "+test=stream_b"
+      "+test=framing"
     ]
   },
   "spec": "doc/specification.rst",

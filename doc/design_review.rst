@@ -131,8 +131,8 @@ are those of ``cwe_lane_tb`` and top runs those of ``cwe_top_tb``, selected by
        so loads and drains of different lanes stay apart. Data that lines up long literal
        runs in most lanes at once still takes a block past the bound (Specification, Cycle
        budget).
-     - top ``workload``, the alternating and literal-run phases of ``arbiter``,
-       ``stream_a``, ``stream_b``, lane ``overlap``, and ``make check-egress-workloads``
+     - top ``workload``, the alternating, literal-run and stream a and b phases of
+       ``arbiter``, lane ``overlap``, and ``make check-egress-workloads``
        (eight sets each of the one-in-two and one-in-four streams with eight and six lanes,
        of stream a with eight and six lanes and of stream b with eight)
 

@@ -66,9 +66,9 @@ module cwe_top_tb;
   // A byte driven after ring edge e is taken at e+1. Passed on two cycles later, it is sampled here at e+3.
   localparam int RING_FORWARD_EDGES = 3;
 
-  // The arbiter run, the longest with its three phases, ends after about 78 us
+  // The arbiter run, the longest with its five phases, ends after about 190 us
   localparam int BUSY_LIMIT = 12000;
-  localparam real RUN_LIMIT_NS = 110000.0;
+  localparam real RUN_LIMIT_NS = 240000.0;
 
   localparam int WAITING = 0;
   localparam int LOADING = 1;
@@ -1757,6 +1757,8 @@ module cwe_top_tb;
     end else if (test_name == "arbiter") begin
       run_alternating();
       run_literal_runs();
+      run_literal_stream("stream_a");
+      run_literal_stream("stream_b");
     end
 
     if (error_count == 0) begin

@@ -1,0 +1,144 @@
+Literal-run streams of varied length: loading drain, credits and lane period
+=============================================================================
+
+With the next block loading under the drain (``26a45d8``), the one-in-two and one-in-four
+literal-run streams met the bound, but streams whose runs and text vary in length did not.
+Stream a has, with equal chance, blocks without a match and blocks that repeat a run of 600
+to 1,400 random bytes and 50 to 400 bytes of word text; stream b has 40% blocks without a
+match, 30% such literal-run blocks and 30% ordinary blocks (the model's generators and
+blocks made of random, zero, text, byte-run, repeat, small-alphabet and copied pieces). Both
+have 80 blocks, with a PI error in about one block in eight (``tests/cases/top/
+generate_literal_streams.py``). On the RTL of ``4ea53be``, ``make check-egress-workloads``
+(eight sets each) failed 7 of 8 sets of stream a with eight lanes (longest block 5,036
+cycles in its lane), 1 of 8 with six lanes (4,722) and 3 of 8 sets of stream b (5,107).
+
+Cause
+-----
+
+A trace of each lane's load, scan start, front stalls and drain (a monitor bound into the
+lane, kept outside the tree) on stream a, set 1, showed three parts adding up in one block:
+
+- the front of a literal-run block stopped for up to 444 cycles: the arbiter gave lanes
+  still scanning every other beat, shared round robin among all of them, and the emitter's
+  8-entry FIFO filled about four sequences after a run began to wait;
+- drains of blocks without a match took up to 715 cycles for 293 beats, so the load under
+  such a drain held the ingress port as long;
+- lanes that had finished their block waited up to 307 cycles for the port or the spacing.
+
+Runs
+----
+
+Each variant ran the streams a (8 and 6 lanes), b (8 lanes), one-in-two (8 lanes) and
+one-in-four (6 lanes), eight sets each, with the bench's stop after 20 errors lifted so
+that the lane times of a whole run were seen (the bench's check of the old alternation
+rule failed on every variant that changed it). Longest block in its lane:
+
+.. list-table::
+   :header-rows: 1
+
+   * - variant
+     - stream a, 8 lanes
+     - stream b
+     - finding
+   * - lane period 4,450 / 4,520 / 4,580 cycles, old arbiter
+     - 5,229 / 5,274 / 5,271
+     - 4,702 / 4,682 / 4,684
+     - the period alone does not stop the fronts
+   * - sequence FIFO 16 / 32 entries, old arbiter
+     - 5,266 / 4,835
+     - 4,676 / 4,649
+     - 32 entries end most stalls; slow drains and waits remain
+   * - FIFO 32, the loading drain first, scanning before other drains
+     - 4,627
+     - 5,061
+     - other drains, among them the padding of a block whose lane had moved on, can wait
+       behind every other class, and the lane's new block behind them: 640 cycles in a
+       trace of the same order with credits for scanning lanes only (5,079)
+   * - as above, every lane but the loading one earns a credit every 8 / 6 / 4 cycles
+     - 4,695 / 4,687 / 4,718
+     - 4,587 / 4,625 / 4,627
+     - no starvation; within 5 to 20 cycles of the bound
+   * - credits every 6 or 8 cycles with a lane period of 4,480
+     - 4,630 / 4,642
+     - 4,565 / 4,660
+     - the period keeps loads and drains of different lanes apart
+   * - credits every 6 / 4 cycles, period 4,480, credit beats at most every other cycle
+       while the loading drain has a beat
+     - 4,610 / 4,631
+     - 4,564 / 4,615
+     - the loading drain keeps at least half the port; 16 further sets of a and b: 4,678
+       / 4,630
+
+The last row with credits every 4 cycles is the design (``fcf5ab9`` for the lane's FIFO,
+``532716f`` for the top). A FIFO of 16 entries, with credits every 6 cycles and the period,
+failed on 2 of 16 further sets of stream a (4,765).
+
+Result
+------
+
+``make check-egress-workloads`` from the tree of ``532716f`` (56 runs, eight sets each) and the same
+script on sets 9 to 24 of streams a (8 and 6 lanes) and b (8 lanes), with the sign-off bench
+and its checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stream
+     - lanes
+     - sets
+     - longest block in its lane
+     - blocks over 4,700
+     - cycles per block (bench figure)
+   * - a
+     - 8
+     - 24
+     - 4,633
+     - 0
+     - 4,480 to 4,566
+   * - a
+     - 6
+     - 24
+     - 4,583
+     - 0
+     - 4,480 to 4,506
+   * - b
+     - 8
+     - 24
+     - 4,615
+     - 0
+     - 4,480 to 4,504
+   * - one-in-two
+     - 8 and 6
+     - 8 each
+     - 4,480
+     - 0
+     - 4,480
+   * - one-in-four
+     - 8 and 6
+     - 8 each
+     - 4,480
+     - 0
+     - 4,480
+
+Every run passed the bench. On sets 1 to 8 of streams a and b with eight lanes the trace
+monitor gave, as the largest of any block: a load of 466 cycles, a front stall of 187
+cycles, and 267 cycles from a drain's start to the lane's next load. The top bench's
+``arbiter`` run now also runs streams a and b (set 1 of each, committed as case sets
+``stream_a`` and ``stream_b``); on the current RTL it passes, at 4,537 cycles per block on
+stream a and 4,480 on the others.
+
+``make check-egress-workloads-bad`` fails as it must on the RTL of ``d458606`` (one-in-two,
+4,906 cycles) and of ``4ea53be`` (stream a, 8 lanes, set 1: 4,813; 6 lanes, set 2: 4,722;
+stream b, set 1: 5,107). ``make check-drain-share-bad``, on the arbiter with draining lanes
+barred from credits, fails on the new bound of beats passing a drain without a match (49
+beats, over 18); on that arbiter no block went over 4,700 cycles, so only that bound
+catches it.
+
+Open
+----
+
+- The bound does not hold for any data: runs of 1,000 to 3,000 literals that close in seven
+  lanes together, each followed by dense text, would stop the last lane's front for about
+  700 cycles (Specification, Cycle budget). This is reasoned, not run.
+- The margin on the streams run is 67 cycles (4,633).
+- Both levels are to be laid out again at this RTL and signed off.
