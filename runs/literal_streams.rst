@@ -134,6 +134,11 @@ barred from credits, fails on the new bound of beats passing a drain without a m
 beats, over 18); on that arbiter no block went over 4,700 cycles, so only that bound
 catches it.
 
+The arbiter's assertion (the loading drain is not passed over in two cycles running while it
+has a beat and the queue has room) stopped a Verilator build with ``--assert`` of the top
+bench on stream a at 6.9 us when the rule that credit beats take at most every other cycle
+was taken out of a copy of the arbiter.
+
 Open
 ----
 

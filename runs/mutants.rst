@@ -204,3 +204,17 @@ free as before, so the "literal reads" argument above still holds: at worst a li
 comes a cycle later. Argument 108 (now 106) holds as written, since the FIFO still empties
 before a block ends and the lane passes through a cycle of LOAD, outside a block, between a
 drain and the next scan.
+
+After the 32-entry sequence FIFO (commit ``fcf5ab9``) and the loading drain, credits and lane
+period (commits ``532716f`` and the bench of the commit after it), ``signoff run
+signoff/cwe_lane.toml --only lock,design,bench,coverage,mutants -j 2`` gave bench 15 of 15,
+lines 99.7% and branches 99.7%, and mutants 28 of 30 and 16 of 20; ``signoff run
+signoff/cwe_top.toml --only lock,design,bench,coverage,mutants -j 4`` gave bench 17 of 17,
+lines 99.8% and branches 99.5%, and mutants 30 of 30 (one proved equivalent) and 18 of 20. The
+survivors are the known ones under new numbers: lane 24 (was 23, the table clear's write mask),
+28, 91, 94 (was 93), 103 (was 102) and 108 (was 106, now ``cwe_lane_emitter.sv:161``, the
+FIFO clear at the end of a block, redundant as argued above with 32 entries as with 8), and top
+96 and 98 (the emitter's ``literal_high_empty[1]``, now at line 267). None lies in the egress
+arbiter or the dispatch. The arbiter's change with draining lanes barred from credits, which no
+block time catches, is caught by the testbench's bound on the beats that pass a drain without a
+match (``make check-drain-share-bad``).

@@ -11,28 +11,23 @@ as a top level (`cwe_top`) that places a hardened lane partition (`cwe_lane`, 8 
 
 ![Placed top level: eight lanes in two rows of four, the spine between them with the top's cells, the north strip with the port registers, and the pins](runs/cwe_top_place.png)
 
-**Status: the RTL changed at commit `26a45d8` (with a rewrite for Icarus at `becbe2c`): the
-next block now loads under the drain, and draining and scanning lanes take turns at the egress.
-It mends lanes that took up to 4,906 cycles a block on streams of literal-run blocks and blocks
-without a match (`runs/literal_runs.rst`). Both levels were laid out again at this RTL from an
-empty build folder (`make signoff NUM_CORES=11` from commit `6b6e53b`), and the top's ECO now
-runs three passes (`make top-eco`). Both levels have SIGNOFF PASS at this RTL: the lane from
-`signoff run signoff/cwe_lane.toml -j 3 --record`, the top on the third pass's database (`eco3`)
-from `signoff run signoff/cwe_top.toml -j 12 --record` with the scripts of commit `7c276c2`.
-Flat timing across both levels and the other layout checks pass on it. The figures below are
-those runs'. A whole `make signoff` in one go at this RTL and release 1.0 are open.**
+**Status: the RTL changed again at commits `fcf5ab9` (lane: a 32-entry sequence FIFO) and
+`532716f` (top: the drain of the lane being loaded sets the ingress's pace, lanes earn egress
+credits, and each lane takes a block no sooner than 4,480 cycles after its last). It mends
+streams of literal runs of varied length on which blocks took up to 5,107 cycles in their lane;
+every block of the 104 stream runs of `runs/literal_streams.rst` now stays within 4,633. Both
+levels are to be laid out again at this RTL and signed off. The layout figures below are those
+of the signed databases at the RTL before this change (commit `4ea53be`): the lane's rebuild
+from `6b6e53b` and the top's third ECO pass (`eco3`) with the scripts of `7c276c2`, both with
+SIGNOFF PASS at that RTL. They are not figures of the current RTL.**
 
-- Lane (139.212 x 116.370 um): SIGNOFF PASS, 28 checks; setup +165.8 ps at SS, hold +10.2 ps
-  at FF, IR 0.91% VDD, 61.5 mW, 7.4% SLVT (`runs/literal_runs.rst`, Layout).
-- Top: the first ECO pass left one hold miss at SS (-2.6 ps) and 41 clock pins over the clock
-  slew limit at TT. The second pass puts delay cells on data pins under 5 ps of hold and splits
-  the clock leaf nets whose registers stand far from their driver. It has SIGNOFF PASS as well,
-  but flat timing read one scan hop 2.2 ps short of hold at FF on it. The third pass gives the
-  11 pins under 8 ps of hold 14 delay cells. On its database: SIGNOFF PASS, 29 checks (frozen,
-  antenna, rebuilt, faults and record not applicable); `make check-flat-timing`, top
-  floorplan, scan, SLVT and memory pass (`runs/literal_runs.rst`, Second pass, Third pass).
-- The hand-off views and reports of both levels come from these databases
-  (`runs/cwe_top_reports.rst`, `runs/cwe_lane_reports.rst`).
+- Lane at `4ea53be` (139.212 x 116.370 um): SIGNOFF PASS, 28 checks; setup +165.8 ps at SS, hold
+  +10.2 ps at FF, IR 0.91% VDD, 61.5 mW, 7.4% SLVT (`runs/literal_runs.rst`, Layout).
+- Top at `4ea53be`: SIGNOFF PASS, 29 checks, on the third ECO pass's database (`eco3`);
+  `make check-flat-timing`, top floorplan, scan, SLVT and memory pass (`runs/literal_runs.rst`,
+  Second pass, Third pass).
+- The hand-off views and reports come from these databases (`runs/cwe_top_reports.rst`,
+  `runs/cwe_lane_reports.rst`).
 
 RTL freeze: the RTL is frozen at commit `3871b35`. From there on an RTL change needs a reason from
 a report, a review or a failing test, given in its commit. Since then the lane's assertions
@@ -45,14 +40,19 @@ block with the next block's length and tag and lanes took up to 5,224 cycles a b
 (`runs/egress_blocks.rst`). The lane loads its next block under the drain, the egress classes
 alternate, the ingress honours the lane's `in_ready` within a block and dispatch prefers lanes
 that are not draining (commit `26a45d8`), because literal-run streams still took lanes up to
-4,906 cycles a block (`runs/literal_runs.rst`).
+4,906 cycles a block (`runs/literal_runs.rst`). The emitter's sequence FIFO holds 32 entries (commit `fcf5ab9`), and the egress
+serves lanes with a credit, then the loading drain, then lanes still scanning, then other
+drains, with a 4,480-cycle period for each lane at the ingress (commit `532716f`), because
+literal-run streams of varied length took lanes up to 5,107 cycles a block
+(`runs/literal_streams.rst`).
 
 Targets and results
 -------------------
 
-The layout figures are those of the signed databases at the current RTL: the lane's from its
-`signoff` run on its rebuild (run from `6b6e53b`), the top's from its `signoff` run on the `eco3`
-database, unless the row names another run. The recorded figures of both are in
+The layout figures are those of the signed databases at the RTL of `4ea53be`, before the
+current RTL: the lane's from its `signoff` run on its rebuild (run from `6b6e53b`), the top's
+from its `signoff` run on the `eco3` database, unless the row names another run. The throughput
+row is of the current RTL. The recorded figures of both are in
 `runs/signoff.csv`.
 
 | target | specification | measured | run |
@@ -64,7 +64,7 @@ database, unless the row names another run. The recorded figures of both are in
 | hold repair | (cell count) | 1,177 hold cells after the tree, 261 more at global route; in the ECO's second and third passes 15 delay cells on pins and 14 hold buffers | `runs/literal_runs.rst` |
 | I/O budgets | 470 ps ingress and egress, 5 ns ring | met in both modes; the worst output path, `egress_valid`, has +106.4 ps at SS | `signoff` slack check, `make reports-top` |
 | routing, DRC, LVS | zero violations, clean | both levels: drc, lvs and routing pass; top wire 645,199 um | `signoff` |
-| throughput | at most 4,700 cycles per block | 4,500 (worst of workload 4,396, random 4,383, dictionary 4,369, alternating 4,446, literal-run 4,500); longest time of one block in its lane over 24 literal-run streams 4,637 | top testbench at `b958eed`, `make check-egress-workloads`, `runs/literal_runs.rst` |
+| throughput | at most 4,700 cycles per block | 4,480 cycles per block on the workload, random, dictionary, alternating and literal-run sets, 4,537 on stream a; longest time of one block in its lane over 104 literal-run stream runs 4,633 | top testbench and `make check-egress-workloads` at `532716f`, `runs/literal_streams.rst` |
 | hash to compare | at most 6 cycles | 5 for every position | `make check-latency` |
 | SLVT share | at most 28% per level | lane 7.4%; top 8.2% | `make check-slvt` on the signed databases |
 | lane outline | about 1:1.2, 52% start | 139.212 x 116.370 um (1.2 wide to 1 high), 52.16% start | `make check-lane-floorplan` |
@@ -82,47 +82,51 @@ What is closed and what is open
 
 Closed: the specification and interface (`doc/`), the design review with the review of the new
 clocking plan, the reference model, the RTL of both levels, both self-checking testbenches with
-their runs (the top's `framing` run checks blocks whose framing disagrees with `ingress_first`),
-coverage and mutants in CI, the constraints of both modes, the mend of the literal-run streams
-with its tests (`make check-egress-workloads`, which fails on the RTL before it), the supply
-bump list generated from the bump pattern (`signoff/bumps.py`, `make check-bumps`), and the
-project's own checks, which each fail on a bad input (`make check-faults`). On the RTL of
-`ade11aa`: both levels from RTL to GDS with SIGNOFF PASS in release runs. At the current RTL: both
-levels from RTL to GDS with SIGNOFF PASS (lane on its rebuild, top on `eco3`), flat timing
-across both levels, and the hand-off views and reports by make. `signoff/pending` is empty.
+their runs (the top's `framing` run checks blocks whose framing disagrees with `ingress_first`,
+and its `arbiter` run takes streams a and b of literal runs of varied length), coverage and
+mutants in CI, the constraints of both modes, the mend of the literal-run streams with its
+tests (`make check-egress-workloads`, 56 runs, which `make check-egress-workloads-bad` runs on
+the RTL before each of the two mends, where they fail), the supply bump list generated from the
+bump pattern (`signoff/bumps.py`, `make check-bumps`), and the project's own checks, which each
+fail on a bad input (`make check-faults`). At the RTL of `4ea53be`: both levels from RTL to GDS
+with SIGNOFF PASS (lane on its rebuild, top on `eco3`), flat timing across both levels, and the
+hand-off views and reports by make. At the current RTL: `signoff run --only
+lock,design,bench,coverage,mutants` at both levels (`runs/mutants.rst`).
 
 Open:
 
+- Both levels laid out again at the current RTL, signed off, with flat timing, the project's
+  checks and the hand-off views on the new databases, and the figures above replaced by theirs.
+  Until then the layout and netlist checks of `signoff` that compare with the RTL or simulate
+  the netlist do not hold at the current RTL; they are listed in `signoff/pending`.
 - The mean clock insertion at the port registers, 660.5 ps at SS on `eco3`, is 10.5 ps over
   the specification's 650 ps. Column 2's clock tap came out about 100 ps after the others at
   global route, and the tap balance lifts every tap to the latest (`runs/literal_runs.rst`).
-- `make signoff` in one go from a clean checkout, with the figures of the current RTL on
-  record: the run from `6b6e53b` built both levels from an empty build folder and gave the
-  lane SIGNOFF PASS except its record check, which still held the lane of `ade11aa`; the
-  lane's figures were then recorded by a run with `--record`. The literal-run check failed
-  when run with the same make arguments beside it (Verilator's build ran make with the
-  caller's arguments); it is mended at `ac4851c`, before that run reached its checks. In that
-  run the scan check stopped on the new top (ODB-0372 on a net that the ECO marks dont_touch);
-  mended at `bdf336d`, it passes on the `eco` database (16 chains, 8,750 shift cycles). The
-  top's second and third ECO passes, which `make top-eco` now runs after the first, have not
-  yet run inside a whole `make signoff`.
-- Release 1.0, which waits for that run.
+  The new layout of the top may move it either way.
+- `make signoff` in one go from a clean checkout with the three ECO passes, and release 1.0,
+  which waits for that run.
 
 Known weaknesses: the sign-off bench may not look inside the top, so the time of each block in
 its lane and the spacing of block starts at the lanes are checked only by the lane monitor of
-`make check-egress-workloads`; no bench run starts a scan late after a drain, so the bound on such
-a block's first egress beat is not exercised; that no block passes 4,700 cycles is shown for the
-streams run, not proved for any data (the closest, 4,637 cycles, is a block with three long
-literal runs); the lane keeps its hold at the history macros' write pins only through a repair
-margin in the flow's SDC; the limits of the egress checks listed in `runs/egress_blocks.rst`;
-eight mutant survivors at the two levels have no test that can reach them (`runs/mutants.rst`); in
-mode shift the project's timing reports (`make reports`) and the flat check leave out every
-register behind a clock gate, since OpenSTA passes no clock edge through a gate whose test
-enable is held at 1, so sign-off's shift figures are the ones that stand
-(`runs/cwe_top_reports.rst`). On the signed top, the first ECO pass's own detailed route ended
-with 3,512 markers that a fresh run of the router's checker does not find; the port registers'
-skew at FF is 56.5 ps of 58.8; hold at FF has 9.3 ps in hand at the top and 6.9 ps flat; setup
-at SS 20.4 ps.
+`make check-egress-workloads`, and the bench's own bound is the port-level one (a block starts
+at most 4,700 cycles after the block eight places before it); no bench run starts a scan late
+after a drain, so the bound on such a block's first egress beat is not exercised; that no block
+passes 4,700 cycles is shown for the streams run (worst 4,633, 67 cycles in hand), and it does
+not hold for any data: runs of 1,000 to 3,000 literals that close in seven lanes together, each
+followed by dense text, would stop the last lane's front for about 700 cycles (reasoned, not
+run; Specification, Cycle budget); the arbiter's assertion that the loading drain takes at least
+every other beat was seen to fail on an arbiter without that rule only in a Verilator build with
+`--assert`, not through a project check; the lane keeps its
+hold at the history macros' write pins only through a repair margin in the flow's SDC; the
+limits of the egress checks listed in `runs/egress_blocks.rst`; the mutant survivors at the two
+levels that no test can reach (`runs/mutants.rst`); in mode shift the project's timing reports
+(`make reports`) and the flat check leave out every register behind a clock gate, since OpenSTA
+passes no clock edge through a gate whose test enable is held at 1, so sign-off's shift figures
+are the ones that stand (`runs/cwe_top_reports.rst`). On the signed top of `4ea53be`, the first
+ECO pass's own detailed route ended with 3,512 markers that a fresh run of the router's checker
+does not find; the port registers' skew at FF is 56.5 ps of 58.8; hold at FF has 9.3 ps in hand
+at the top and 6.9 ps flat; setup at SS 20.4 ps. The ECO passes' scripts were written for that
+layout and have not run on a layout of the current RTL.
 
 Building and testing
 --------------------
