@@ -548,18 +548,19 @@ macros' outlines:
    * - item
      - area (um2)
    * - standard cells after synthesis
-     - 4,357
-   * - growth of 5,009 flops to SDFH
-     - 365
+     - 5,200
+   * - growth of 6,241 flops to SDFH
+     - 455
    * - 8 ``fakeram7_128x64`` (16.72 x 21.6 um) and 2 ``fakeregfile_128x64`` (8.36 x 33.6 um)
      - 3,451
    * - total, and the core at 52%
-     - 8,173 and 15,653 (137.05 x 114.21 um)
+     - 9,106, and a core of 17,479 (144.83 x 120.69 um on the row and site grid)
 
-With a 1.08 um margin the die is 139.21 x 116.37 um. This outline is frozen in the flow
-(``LANE_DIE_SIZE``), since a few cells more or less in a later netlist would otherwise move every
-edge of the top. The RTL with the assertions that wait for the reset register synthesizes to 132
-more cells and starts at 52.16% in it. The four macros of history copy 0 stand
+With a 1.08 um margin the die is 146.99 x 122.85 um (figures of the synthesis of commit
+``fcf5ab9``, ``floorplan_size.txt`` of the lane's flow, which starts at 52.09%). This outline is
+frozen in the flow (``LANE_DIE_SIZE``), since a few cells more or less in a later netlist would
+otherwise move every edge of the top. It grew from 139.21 x 116.37 um with the 32-entry
+sequence FIFO, whose 1,230 flops and their muxes would have started the old outline at 58.2%. The four macros of history copy 0 stand
 in a column at the west edge, mirrored so that their pins (all on the left edge, on M4) face
 east, and those of copy 1 in a column at the east edge facing west, both flush with the south
 edge with bank 0 lowest. The two bucket tables stand back to back at the middle of the north
@@ -577,7 +578,7 @@ Top
 
 The outline follows from the lane: four lanes and three 12 um channels across, 6 um to each
 side edge; a 16 um north strip, row 1, a spine of about 40 um and row 2 up, giving
-604.85 x 294.74 um (2.05:1). Row 1 is flipped top to bottom (MX), so both rows face the spine
+635.95 x 307.70 um (2.07:1). Row 1 is flipped top to bottom (MX), so both rows face the spine
 with their pin edges. The ingress and egress port registers sit in the north strip under
 their pins, and the rest of the top's logic in the spine, ingress in the west half and egress
 in the east half, each held by a placement fence.

@@ -32,7 +32,7 @@ check-faults: check-top-floorplan-bad check-fourstate-bad check-latency-bad chec
   check-flat-timing-bad check-bumps-bad check-egress-workloads-bad check-drain-share-bad
 
 # Sign-off's supply bump list against the bump pattern on the locked outline
-TOP_DIE_SIZE = 604.848 294.740
+TOP_DIE_SIZE = 635.952 307.700
 
 check-bumps:
 	python3 signoff/bumps.py $(TOP_DIE_SIZE) --check

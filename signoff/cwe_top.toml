@@ -66,269 +66,334 @@ reason = "the ingress counts the 256 beats of a block itself; ingress_first is r
 # 16 um across, so it feeds its M9 strap at five points over 16 um. The lines between the markers
 # are written by signoff/bumps.py from the die size and are not edited by hand.
 [power]
-# Begin generated bump sources: python3 signoff/bumps.py 604.848 294.740
+# Begin generated bump sources: python3 signoff/bumps.py 635.952 307.700
 sources.VDD = [
-  ["M9", 27.024, 20.570], ["M9", 27.024, 24.570], ["M9", 27.024, 28.570], ["M9", 27.024, 32.570],
-  ["M9", 27.024, 36.570], ["M9", 27.024, 63.770], ["M9", 27.024, 67.770], ["M9", 27.024, 71.770],
-  ["M9", 27.024, 75.770], ["M9", 27.024, 79.770], ["M9", 27.024, 106.970],
-  ["M9", 27.024, 110.970], ["M9", 27.024, 114.970], ["M9", 27.024, 118.970],
-  ["M9", 27.024, 122.970], ["M9", 27.024, 150.170], ["M9", 27.024, 154.170],
-  ["M9", 27.024, 158.170], ["M9", 27.024, 162.170], ["M9", 27.024, 166.170],
-  ["M9", 27.024, 193.370], ["M9", 27.024, 197.370], ["M9", 27.024, 201.370],
-  ["M9", 27.024, 205.370], ["M9", 27.024, 209.370], ["M9", 27.024, 236.570],
-  ["M9", 27.024, 240.570], ["M9", 27.024, 244.570], ["M9", 27.024, 248.570],
-  ["M9", 27.024, 252.570], ["M9", 70.224, 20.570], ["M9", 70.224, 24.570],
-  ["M9", 70.224, 28.570], ["M9", 70.224, 32.570], ["M9", 70.224, 36.570], ["M9", 70.224, 63.770],
-  ["M9", 70.224, 67.770], ["M9", 70.224, 71.770], ["M9", 70.224, 75.770], ["M9", 70.224, 79.770],
-  ["M9", 70.224, 106.970], ["M9", 70.224, 110.970], ["M9", 70.224, 114.970],
-  ["M9", 70.224, 118.970], ["M9", 70.224, 122.970], ["M9", 70.224, 150.170],
-  ["M9", 70.224, 154.170], ["M9", 70.224, 158.170], ["M9", 70.224, 162.170],
-  ["M9", 70.224, 166.170], ["M9", 70.224, 193.370], ["M9", 70.224, 197.370],
-  ["M9", 70.224, 201.370], ["M9", 70.224, 205.370], ["M9", 70.224, 209.370],
-  ["M9", 70.224, 236.570], ["M9", 70.224, 240.570], ["M9", 70.224, 244.570],
-  ["M9", 70.224, 248.570], ["M9", 70.224, 252.570], ["M9", 113.424, 20.570],
-  ["M9", 113.424, 24.570], ["M9", 113.424, 28.570], ["M9", 113.424, 32.570],
-  ["M9", 113.424, 36.570], ["M9", 113.424, 63.770], ["M9", 113.424, 67.770],
-  ["M9", 113.424, 71.770], ["M9", 113.424, 75.770], ["M9", 113.424, 79.770],
-  ["M9", 113.424, 106.970], ["M9", 113.424, 110.970], ["M9", 113.424, 114.970],
-  ["M9", 113.424, 118.970], ["M9", 113.424, 122.970], ["M9", 113.424, 150.170],
-  ["M9", 113.424, 154.170], ["M9", 113.424, 158.170], ["M9", 113.424, 162.170],
-  ["M9", 113.424, 166.170], ["M9", 113.424, 193.370], ["M9", 113.424, 197.370],
-  ["M9", 113.424, 201.370], ["M9", 113.424, 205.370], ["M9", 113.424, 209.370],
-  ["M9", 113.424, 236.570], ["M9", 113.424, 240.570], ["M9", 113.424, 244.570],
-  ["M9", 113.424, 248.570], ["M9", 113.424, 252.570], ["M9", 156.624, 20.570],
-  ["M9", 156.624, 24.570], ["M9", 156.624, 28.570], ["M9", 156.624, 32.570],
-  ["M9", 156.624, 36.570], ["M9", 156.624, 63.770], ["M9", 156.624, 67.770],
-  ["M9", 156.624, 71.770], ["M9", 156.624, 75.770], ["M9", 156.624, 79.770],
-  ["M9", 156.624, 106.970], ["M9", 156.624, 110.970], ["M9", 156.624, 114.970],
-  ["M9", 156.624, 118.970], ["M9", 156.624, 122.970], ["M9", 156.624, 150.170],
-  ["M9", 156.624, 154.170], ["M9", 156.624, 158.170], ["M9", 156.624, 162.170],
-  ["M9", 156.624, 166.170], ["M9", 156.624, 193.370], ["M9", 156.624, 197.370],
-  ["M9", 156.624, 201.370], ["M9", 156.624, 205.370], ["M9", 156.624, 209.370],
-  ["M9", 156.624, 236.570], ["M9", 156.624, 240.570], ["M9", 156.624, 244.570],
-  ["M9", 156.624, 248.570], ["M9", 156.624, 252.570], ["M9", 199.824, 20.570],
-  ["M9", 199.824, 24.570], ["M9", 199.824, 28.570], ["M9", 199.824, 32.570],
-  ["M9", 199.824, 36.570], ["M9", 199.824, 63.770], ["M9", 199.824, 67.770],
-  ["M9", 199.824, 71.770], ["M9", 199.824, 75.770], ["M9", 199.824, 79.770],
-  ["M9", 199.824, 106.970], ["M9", 199.824, 110.970], ["M9", 199.824, 114.970],
-  ["M9", 199.824, 118.970], ["M9", 199.824, 122.970], ["M9", 199.824, 150.170],
-  ["M9", 199.824, 154.170], ["M9", 199.824, 158.170], ["M9", 199.824, 162.170],
-  ["M9", 199.824, 166.170], ["M9", 199.824, 193.370], ["M9", 199.824, 197.370],
-  ["M9", 199.824, 201.370], ["M9", 199.824, 205.370], ["M9", 199.824, 209.370],
-  ["M9", 199.824, 236.570], ["M9", 199.824, 240.570], ["M9", 199.824, 244.570],
-  ["M9", 199.824, 248.570], ["M9", 199.824, 252.570], ["M9", 243.024, 20.570],
-  ["M9", 243.024, 24.570], ["M9", 243.024, 28.570], ["M9", 243.024, 32.570],
-  ["M9", 243.024, 36.570], ["M9", 243.024, 63.770], ["M9", 243.024, 67.770],
-  ["M9", 243.024, 71.770], ["M9", 243.024, 75.770], ["M9", 243.024, 79.770],
-  ["M9", 243.024, 106.970], ["M9", 243.024, 110.970], ["M9", 243.024, 114.970],
-  ["M9", 243.024, 118.970], ["M9", 243.024, 122.970], ["M9", 243.024, 150.170],
-  ["M9", 243.024, 154.170], ["M9", 243.024, 158.170], ["M9", 243.024, 162.170],
-  ["M9", 243.024, 166.170], ["M9", 243.024, 193.370], ["M9", 243.024, 197.370],
-  ["M9", 243.024, 201.370], ["M9", 243.024, 205.370], ["M9", 243.024, 209.370],
-  ["M9", 243.024, 236.570], ["M9", 243.024, 240.570], ["M9", 243.024, 244.570],
-  ["M9", 243.024, 248.570], ["M9", 243.024, 252.570], ["M9", 286.224, 20.570],
-  ["M9", 286.224, 24.570], ["M9", 286.224, 28.570], ["M9", 286.224, 32.570],
-  ["M9", 286.224, 36.570], ["M9", 286.224, 63.770], ["M9", 286.224, 67.770],
-  ["M9", 286.224, 71.770], ["M9", 286.224, 75.770], ["M9", 286.224, 79.770],
-  ["M9", 286.224, 106.970], ["M9", 286.224, 110.970], ["M9", 286.224, 114.970],
-  ["M9", 286.224, 118.970], ["M9", 286.224, 122.970], ["M9", 286.224, 150.170],
-  ["M9", 286.224, 154.170], ["M9", 286.224, 158.170], ["M9", 286.224, 162.170],
-  ["M9", 286.224, 166.170], ["M9", 286.224, 193.370], ["M9", 286.224, 197.370],
-  ["M9", 286.224, 201.370], ["M9", 286.224, 205.370], ["M9", 286.224, 209.370],
-  ["M9", 286.224, 236.570], ["M9", 286.224, 240.570], ["M9", 286.224, 244.570],
-  ["M9", 286.224, 248.570], ["M9", 286.224, 252.570], ["M9", 329.424, 20.570],
-  ["M9", 329.424, 24.570], ["M9", 329.424, 28.570], ["M9", 329.424, 32.570],
-  ["M9", 329.424, 36.570], ["M9", 329.424, 63.770], ["M9", 329.424, 67.770],
-  ["M9", 329.424, 71.770], ["M9", 329.424, 75.770], ["M9", 329.424, 79.770],
-  ["M9", 329.424, 106.970], ["M9", 329.424, 110.970], ["M9", 329.424, 114.970],
-  ["M9", 329.424, 118.970], ["M9", 329.424, 122.970], ["M9", 329.424, 150.170],
-  ["M9", 329.424, 154.170], ["M9", 329.424, 158.170], ["M9", 329.424, 162.170],
-  ["M9", 329.424, 166.170], ["M9", 329.424, 193.370], ["M9", 329.424, 197.370],
-  ["M9", 329.424, 201.370], ["M9", 329.424, 205.370], ["M9", 329.424, 209.370],
-  ["M9", 329.424, 236.570], ["M9", 329.424, 240.570], ["M9", 329.424, 244.570],
-  ["M9", 329.424, 248.570], ["M9", 329.424, 252.570], ["M9", 372.624, 20.570],
-  ["M9", 372.624, 24.570], ["M9", 372.624, 28.570], ["M9", 372.624, 32.570],
-  ["M9", 372.624, 36.570], ["M9", 372.624, 63.770], ["M9", 372.624, 67.770],
-  ["M9", 372.624, 71.770], ["M9", 372.624, 75.770], ["M9", 372.624, 79.770],
-  ["M9", 372.624, 106.970], ["M9", 372.624, 110.970], ["M9", 372.624, 114.970],
-  ["M9", 372.624, 118.970], ["M9", 372.624, 122.970], ["M9", 372.624, 150.170],
-  ["M9", 372.624, 154.170], ["M9", 372.624, 158.170], ["M9", 372.624, 162.170],
-  ["M9", 372.624, 166.170], ["M9", 372.624, 193.370], ["M9", 372.624, 197.370],
-  ["M9", 372.624, 201.370], ["M9", 372.624, 205.370], ["M9", 372.624, 209.370],
-  ["M9", 372.624, 236.570], ["M9", 372.624, 240.570], ["M9", 372.624, 244.570],
-  ["M9", 372.624, 248.570], ["M9", 372.624, 252.570], ["M9", 415.824, 20.570],
-  ["M9", 415.824, 24.570], ["M9", 415.824, 28.570], ["M9", 415.824, 32.570],
-  ["M9", 415.824, 36.570], ["M9", 415.824, 63.770], ["M9", 415.824, 67.770],
-  ["M9", 415.824, 71.770], ["M9", 415.824, 75.770], ["M9", 415.824, 79.770],
-  ["M9", 415.824, 106.970], ["M9", 415.824, 110.970], ["M9", 415.824, 114.970],
-  ["M9", 415.824, 118.970], ["M9", 415.824, 122.970], ["M9", 415.824, 150.170],
-  ["M9", 415.824, 154.170], ["M9", 415.824, 158.170], ["M9", 415.824, 162.170],
-  ["M9", 415.824, 166.170], ["M9", 415.824, 193.370], ["M9", 415.824, 197.370],
-  ["M9", 415.824, 201.370], ["M9", 415.824, 205.370], ["M9", 415.824, 209.370],
-  ["M9", 415.824, 236.570], ["M9", 415.824, 240.570], ["M9", 415.824, 244.570],
-  ["M9", 415.824, 248.570], ["M9", 415.824, 252.570], ["M9", 459.024, 20.570],
-  ["M9", 459.024, 24.570], ["M9", 459.024, 28.570], ["M9", 459.024, 32.570],
-  ["M9", 459.024, 36.570], ["M9", 459.024, 63.770], ["M9", 459.024, 67.770],
-  ["M9", 459.024, 71.770], ["M9", 459.024, 75.770], ["M9", 459.024, 79.770],
-  ["M9", 459.024, 106.970], ["M9", 459.024, 110.970], ["M9", 459.024, 114.970],
-  ["M9", 459.024, 118.970], ["M9", 459.024, 122.970], ["M9", 459.024, 150.170],
-  ["M9", 459.024, 154.170], ["M9", 459.024, 158.170], ["M9", 459.024, 162.170],
-  ["M9", 459.024, 166.170], ["M9", 459.024, 193.370], ["M9", 459.024, 197.370],
-  ["M9", 459.024, 201.370], ["M9", 459.024, 205.370], ["M9", 459.024, 209.370],
-  ["M9", 459.024, 236.570], ["M9", 459.024, 240.570], ["M9", 459.024, 244.570],
-  ["M9", 459.024, 248.570], ["M9", 459.024, 252.570], ["M9", 502.224, 20.570],
-  ["M9", 502.224, 24.570], ["M9", 502.224, 28.570], ["M9", 502.224, 32.570],
-  ["M9", 502.224, 36.570], ["M9", 502.224, 63.770], ["M9", 502.224, 67.770],
-  ["M9", 502.224, 71.770], ["M9", 502.224, 75.770], ["M9", 502.224, 79.770],
-  ["M9", 502.224, 106.970], ["M9", 502.224, 110.970], ["M9", 502.224, 114.970],
-  ["M9", 502.224, 118.970], ["M9", 502.224, 122.970], ["M9", 502.224, 150.170],
-  ["M9", 502.224, 154.170], ["M9", 502.224, 158.170], ["M9", 502.224, 162.170],
-  ["M9", 502.224, 166.170], ["M9", 502.224, 193.370], ["M9", 502.224, 197.370],
-  ["M9", 502.224, 201.370], ["M9", 502.224, 205.370], ["M9", 502.224, 209.370],
-  ["M9", 502.224, 236.570], ["M9", 502.224, 240.570], ["M9", 502.224, 244.570],
-  ["M9", 502.224, 248.570], ["M9", 502.224, 252.570], ["M9", 545.424, 20.570],
-  ["M9", 545.424, 24.570], ["M9", 545.424, 28.570], ["M9", 545.424, 32.570],
-  ["M9", 545.424, 36.570], ["M9", 545.424, 63.770], ["M9", 545.424, 67.770],
-  ["M9", 545.424, 71.770], ["M9", 545.424, 75.770], ["M9", 545.424, 79.770],
-  ["M9", 545.424, 106.970], ["M9", 545.424, 110.970], ["M9", 545.424, 114.970],
-  ["M9", 545.424, 118.970], ["M9", 545.424, 122.970], ["M9", 545.424, 150.170],
-  ["M9", 545.424, 154.170], ["M9", 545.424, 158.170], ["M9", 545.424, 162.170],
-  ["M9", 545.424, 166.170], ["M9", 545.424, 193.370], ["M9", 545.424, 197.370],
-  ["M9", 545.424, 201.370], ["M9", 545.424, 205.370], ["M9", 545.424, 209.370],
-  ["M9", 545.424, 236.570], ["M9", 545.424, 240.570], ["M9", 545.424, 244.570],
-  ["M9", 545.424, 248.570], ["M9", 545.424, 252.570]
+  ["M9", 20.976, 5.450], ["M9", 20.976, 9.450], ["M9", 20.976, 13.450], ["M9", 20.976, 17.450],
+  ["M9", 20.976, 21.450], ["M9", 20.976, 48.650], ["M9", 20.976, 52.650], ["M9", 20.976, 56.650],
+  ["M9", 20.976, 60.650], ["M9", 20.976, 64.650], ["M9", 20.976, 91.850], ["M9", 20.976, 95.850],
+  ["M9", 20.976, 99.850], ["M9", 20.976, 103.850], ["M9", 20.976, 107.850],
+  ["M9", 20.976, 135.050], ["M9", 20.976, 139.050], ["M9", 20.976, 143.050],
+  ["M9", 20.976, 147.050], ["M9", 20.976, 151.050], ["M9", 20.976, 178.250],
+  ["M9", 20.976, 182.250], ["M9", 20.976, 186.250], ["M9", 20.976, 190.250],
+  ["M9", 20.976, 194.250], ["M9", 20.976, 221.450], ["M9", 20.976, 225.450],
+  ["M9", 20.976, 229.450], ["M9", 20.976, 233.450], ["M9", 20.976, 237.450],
+  ["M9", 20.976, 264.650], ["M9", 20.976, 268.650], ["M9", 20.976, 272.650],
+  ["M9", 20.976, 276.650], ["M9", 20.976, 280.650], ["M9", 64.176, 5.450], ["M9", 64.176, 9.450],
+  ["M9", 64.176, 13.450], ["M9", 64.176, 17.450], ["M9", 64.176, 21.450], ["M9", 64.176, 48.650],
+  ["M9", 64.176, 52.650], ["M9", 64.176, 56.650], ["M9", 64.176, 60.650], ["M9", 64.176, 64.650],
+  ["M9", 64.176, 91.850], ["M9", 64.176, 95.850], ["M9", 64.176, 99.850],
+  ["M9", 64.176, 103.850], ["M9", 64.176, 107.850], ["M9", 64.176, 135.050],
+  ["M9", 64.176, 139.050], ["M9", 64.176, 143.050], ["M9", 64.176, 147.050],
+  ["M9", 64.176, 151.050], ["M9", 64.176, 178.250], ["M9", 64.176, 182.250],
+  ["M9", 64.176, 186.250], ["M9", 64.176, 190.250], ["M9", 64.176, 194.250],
+  ["M9", 64.176, 221.450], ["M9", 64.176, 225.450], ["M9", 64.176, 229.450],
+  ["M9", 64.176, 233.450], ["M9", 64.176, 237.450], ["M9", 64.176, 264.650],
+  ["M9", 64.176, 268.650], ["M9", 64.176, 272.650], ["M9", 64.176, 276.650],
+  ["M9", 64.176, 280.650], ["M9", 107.376, 5.450], ["M9", 107.376, 9.450],
+  ["M9", 107.376, 13.450], ["M9", 107.376, 17.450], ["M9", 107.376, 21.450],
+  ["M9", 107.376, 48.650], ["M9", 107.376, 52.650], ["M9", 107.376, 56.650],
+  ["M9", 107.376, 60.650], ["M9", 107.376, 64.650], ["M9", 107.376, 91.850],
+  ["M9", 107.376, 95.850], ["M9", 107.376, 99.850], ["M9", 107.376, 103.850],
+  ["M9", 107.376, 107.850], ["M9", 107.376, 135.050], ["M9", 107.376, 139.050],
+  ["M9", 107.376, 143.050], ["M9", 107.376, 147.050], ["M9", 107.376, 151.050],
+  ["M9", 107.376, 178.250], ["M9", 107.376, 182.250], ["M9", 107.376, 186.250],
+  ["M9", 107.376, 190.250], ["M9", 107.376, 194.250], ["M9", 107.376, 221.450],
+  ["M9", 107.376, 225.450], ["M9", 107.376, 229.450], ["M9", 107.376, 233.450],
+  ["M9", 107.376, 237.450], ["M9", 107.376, 264.650], ["M9", 107.376, 268.650],
+  ["M9", 107.376, 272.650], ["M9", 107.376, 276.650], ["M9", 107.376, 280.650],
+  ["M9", 150.576, 5.450], ["M9", 150.576, 9.450], ["M9", 150.576, 13.450],
+  ["M9", 150.576, 17.450], ["M9", 150.576, 21.450], ["M9", 150.576, 48.650],
+  ["M9", 150.576, 52.650], ["M9", 150.576, 56.650], ["M9", 150.576, 60.650],
+  ["M9", 150.576, 64.650], ["M9", 150.576, 91.850], ["M9", 150.576, 95.850],
+  ["M9", 150.576, 99.850], ["M9", 150.576, 103.850], ["M9", 150.576, 107.850],
+  ["M9", 150.576, 135.050], ["M9", 150.576, 139.050], ["M9", 150.576, 143.050],
+  ["M9", 150.576, 147.050], ["M9", 150.576, 151.050], ["M9", 150.576, 178.250],
+  ["M9", 150.576, 182.250], ["M9", 150.576, 186.250], ["M9", 150.576, 190.250],
+  ["M9", 150.576, 194.250], ["M9", 150.576, 221.450], ["M9", 150.576, 225.450],
+  ["M9", 150.576, 229.450], ["M9", 150.576, 233.450], ["M9", 150.576, 237.450],
+  ["M9", 150.576, 264.650], ["M9", 150.576, 268.650], ["M9", 150.576, 272.650],
+  ["M9", 150.576, 276.650], ["M9", 150.576, 280.650], ["M9", 193.776, 5.450],
+  ["M9", 193.776, 9.450], ["M9", 193.776, 13.450], ["M9", 193.776, 17.450],
+  ["M9", 193.776, 21.450], ["M9", 193.776, 48.650], ["M9", 193.776, 52.650],
+  ["M9", 193.776, 56.650], ["M9", 193.776, 60.650], ["M9", 193.776, 64.650],
+  ["M9", 193.776, 91.850], ["M9", 193.776, 95.850], ["M9", 193.776, 99.850],
+  ["M9", 193.776, 103.850], ["M9", 193.776, 107.850], ["M9", 193.776, 135.050],
+  ["M9", 193.776, 139.050], ["M9", 193.776, 143.050], ["M9", 193.776, 147.050],
+  ["M9", 193.776, 151.050], ["M9", 193.776, 178.250], ["M9", 193.776, 182.250],
+  ["M9", 193.776, 186.250], ["M9", 193.776, 190.250], ["M9", 193.776, 194.250],
+  ["M9", 193.776, 221.450], ["M9", 193.776, 225.450], ["M9", 193.776, 229.450],
+  ["M9", 193.776, 233.450], ["M9", 193.776, 237.450], ["M9", 193.776, 264.650],
+  ["M9", 193.776, 268.650], ["M9", 193.776, 272.650], ["M9", 193.776, 276.650],
+  ["M9", 193.776, 280.650], ["M9", 236.976, 5.450], ["M9", 236.976, 9.450],
+  ["M9", 236.976, 13.450], ["M9", 236.976, 17.450], ["M9", 236.976, 21.450],
+  ["M9", 236.976, 48.650], ["M9", 236.976, 52.650], ["M9", 236.976, 56.650],
+  ["M9", 236.976, 60.650], ["M9", 236.976, 64.650], ["M9", 236.976, 91.850],
+  ["M9", 236.976, 95.850], ["M9", 236.976, 99.850], ["M9", 236.976, 103.850],
+  ["M9", 236.976, 107.850], ["M9", 236.976, 135.050], ["M9", 236.976, 139.050],
+  ["M9", 236.976, 143.050], ["M9", 236.976, 147.050], ["M9", 236.976, 151.050],
+  ["M9", 236.976, 178.250], ["M9", 236.976, 182.250], ["M9", 236.976, 186.250],
+  ["M9", 236.976, 190.250], ["M9", 236.976, 194.250], ["M9", 236.976, 221.450],
+  ["M9", 236.976, 225.450], ["M9", 236.976, 229.450], ["M9", 236.976, 233.450],
+  ["M9", 236.976, 237.450], ["M9", 236.976, 264.650], ["M9", 236.976, 268.650],
+  ["M9", 236.976, 272.650], ["M9", 236.976, 276.650], ["M9", 236.976, 280.650],
+  ["M9", 280.176, 5.450], ["M9", 280.176, 9.450], ["M9", 280.176, 13.450],
+  ["M9", 280.176, 17.450], ["M9", 280.176, 21.450], ["M9", 280.176, 48.650],
+  ["M9", 280.176, 52.650], ["M9", 280.176, 56.650], ["M9", 280.176, 60.650],
+  ["M9", 280.176, 64.650], ["M9", 280.176, 91.850], ["M9", 280.176, 95.850],
+  ["M9", 280.176, 99.850], ["M9", 280.176, 103.850], ["M9", 280.176, 107.850],
+  ["M9", 280.176, 135.050], ["M9", 280.176, 139.050], ["M9", 280.176, 143.050],
+  ["M9", 280.176, 147.050], ["M9", 280.176, 151.050], ["M9", 280.176, 178.250],
+  ["M9", 280.176, 182.250], ["M9", 280.176, 186.250], ["M9", 280.176, 190.250],
+  ["M9", 280.176, 194.250], ["M9", 280.176, 221.450], ["M9", 280.176, 225.450],
+  ["M9", 280.176, 229.450], ["M9", 280.176, 233.450], ["M9", 280.176, 237.450],
+  ["M9", 280.176, 264.650], ["M9", 280.176, 268.650], ["M9", 280.176, 272.650],
+  ["M9", 280.176, 276.650], ["M9", 280.176, 280.650], ["M9", 323.376, 5.450],
+  ["M9", 323.376, 9.450], ["M9", 323.376, 13.450], ["M9", 323.376, 17.450],
+  ["M9", 323.376, 21.450], ["M9", 323.376, 48.650], ["M9", 323.376, 52.650],
+  ["M9", 323.376, 56.650], ["M9", 323.376, 60.650], ["M9", 323.376, 64.650],
+  ["M9", 323.376, 91.850], ["M9", 323.376, 95.850], ["M9", 323.376, 99.850],
+  ["M9", 323.376, 103.850], ["M9", 323.376, 107.850], ["M9", 323.376, 135.050],
+  ["M9", 323.376, 139.050], ["M9", 323.376, 143.050], ["M9", 323.376, 147.050],
+  ["M9", 323.376, 151.050], ["M9", 323.376, 178.250], ["M9", 323.376, 182.250],
+  ["M9", 323.376, 186.250], ["M9", 323.376, 190.250], ["M9", 323.376, 194.250],
+  ["M9", 323.376, 221.450], ["M9", 323.376, 225.450], ["M9", 323.376, 229.450],
+  ["M9", 323.376, 233.450], ["M9", 323.376, 237.450], ["M9", 323.376, 264.650],
+  ["M9", 323.376, 268.650], ["M9", 323.376, 272.650], ["M9", 323.376, 276.650],
+  ["M9", 323.376, 280.650], ["M9", 366.576, 5.450], ["M9", 366.576, 9.450],
+  ["M9", 366.576, 13.450], ["M9", 366.576, 17.450], ["M9", 366.576, 21.450],
+  ["M9", 366.576, 48.650], ["M9", 366.576, 52.650], ["M9", 366.576, 56.650],
+  ["M9", 366.576, 60.650], ["M9", 366.576, 64.650], ["M9", 366.576, 91.850],
+  ["M9", 366.576, 95.850], ["M9", 366.576, 99.850], ["M9", 366.576, 103.850],
+  ["M9", 366.576, 107.850], ["M9", 366.576, 135.050], ["M9", 366.576, 139.050],
+  ["M9", 366.576, 143.050], ["M9", 366.576, 147.050], ["M9", 366.576, 151.050],
+  ["M9", 366.576, 178.250], ["M9", 366.576, 182.250], ["M9", 366.576, 186.250],
+  ["M9", 366.576, 190.250], ["M9", 366.576, 194.250], ["M9", 366.576, 221.450],
+  ["M9", 366.576, 225.450], ["M9", 366.576, 229.450], ["M9", 366.576, 233.450],
+  ["M9", 366.576, 237.450], ["M9", 366.576, 264.650], ["M9", 366.576, 268.650],
+  ["M9", 366.576, 272.650], ["M9", 366.576, 276.650], ["M9", 366.576, 280.650],
+  ["M9", 409.776, 5.450], ["M9", 409.776, 9.450], ["M9", 409.776, 13.450],
+  ["M9", 409.776, 17.450], ["M9", 409.776, 21.450], ["M9", 409.776, 48.650],
+  ["M9", 409.776, 52.650], ["M9", 409.776, 56.650], ["M9", 409.776, 60.650],
+  ["M9", 409.776, 64.650], ["M9", 409.776, 91.850], ["M9", 409.776, 95.850],
+  ["M9", 409.776, 99.850], ["M9", 409.776, 103.850], ["M9", 409.776, 107.850],
+  ["M9", 409.776, 135.050], ["M9", 409.776, 139.050], ["M9", 409.776, 143.050],
+  ["M9", 409.776, 147.050], ["M9", 409.776, 151.050], ["M9", 409.776, 178.250],
+  ["M9", 409.776, 182.250], ["M9", 409.776, 186.250], ["M9", 409.776, 190.250],
+  ["M9", 409.776, 194.250], ["M9", 409.776, 221.450], ["M9", 409.776, 225.450],
+  ["M9", 409.776, 229.450], ["M9", 409.776, 233.450], ["M9", 409.776, 237.450],
+  ["M9", 409.776, 264.650], ["M9", 409.776, 268.650], ["M9", 409.776, 272.650],
+  ["M9", 409.776, 276.650], ["M9", 409.776, 280.650], ["M9", 452.976, 5.450],
+  ["M9", 452.976, 9.450], ["M9", 452.976, 13.450], ["M9", 452.976, 17.450],
+  ["M9", 452.976, 21.450], ["M9", 452.976, 48.650], ["M9", 452.976, 52.650],
+  ["M9", 452.976, 56.650], ["M9", 452.976, 60.650], ["M9", 452.976, 64.650],
+  ["M9", 452.976, 91.850], ["M9", 452.976, 95.850], ["M9", 452.976, 99.850],
+  ["M9", 452.976, 103.850], ["M9", 452.976, 107.850], ["M9", 452.976, 135.050],
+  ["M9", 452.976, 139.050], ["M9", 452.976, 143.050], ["M9", 452.976, 147.050],
+  ["M9", 452.976, 151.050], ["M9", 452.976, 178.250], ["M9", 452.976, 182.250],
+  ["M9", 452.976, 186.250], ["M9", 452.976, 190.250], ["M9", 452.976, 194.250],
+  ["M9", 452.976, 221.450], ["M9", 452.976, 225.450], ["M9", 452.976, 229.450],
+  ["M9", 452.976, 233.450], ["M9", 452.976, 237.450], ["M9", 452.976, 264.650],
+  ["M9", 452.976, 268.650], ["M9", 452.976, 272.650], ["M9", 452.976, 276.650],
+  ["M9", 452.976, 280.650], ["M9", 496.176, 5.450], ["M9", 496.176, 9.450],
+  ["M9", 496.176, 13.450], ["M9", 496.176, 17.450], ["M9", 496.176, 21.450],
+  ["M9", 496.176, 48.650], ["M9", 496.176, 52.650], ["M9", 496.176, 56.650],
+  ["M9", 496.176, 60.650], ["M9", 496.176, 64.650], ["M9", 496.176, 91.850],
+  ["M9", 496.176, 95.850], ["M9", 496.176, 99.850], ["M9", 496.176, 103.850],
+  ["M9", 496.176, 107.850], ["M9", 496.176, 135.050], ["M9", 496.176, 139.050],
+  ["M9", 496.176, 143.050], ["M9", 496.176, 147.050], ["M9", 496.176, 151.050],
+  ["M9", 496.176, 178.250], ["M9", 496.176, 182.250], ["M9", 496.176, 186.250],
+  ["M9", 496.176, 190.250], ["M9", 496.176, 194.250], ["M9", 496.176, 221.450],
+  ["M9", 496.176, 225.450], ["M9", 496.176, 229.450], ["M9", 496.176, 233.450],
+  ["M9", 496.176, 237.450], ["M9", 496.176, 264.650], ["M9", 496.176, 268.650],
+  ["M9", 496.176, 272.650], ["M9", 496.176, 276.650], ["M9", 496.176, 280.650],
+  ["M9", 539.376, 5.450], ["M9", 539.376, 9.450], ["M9", 539.376, 13.450],
+  ["M9", 539.376, 17.450], ["M9", 539.376, 21.450], ["M9", 539.376, 48.650],
+  ["M9", 539.376, 52.650], ["M9", 539.376, 56.650], ["M9", 539.376, 60.650],
+  ["M9", 539.376, 64.650], ["M9", 539.376, 91.850], ["M9", 539.376, 95.850],
+  ["M9", 539.376, 99.850], ["M9", 539.376, 103.850], ["M9", 539.376, 107.850],
+  ["M9", 539.376, 135.050], ["M9", 539.376, 139.050], ["M9", 539.376, 143.050],
+  ["M9", 539.376, 147.050], ["M9", 539.376, 151.050], ["M9", 539.376, 178.250],
+  ["M9", 539.376, 182.250], ["M9", 539.376, 186.250], ["M9", 539.376, 190.250],
+  ["M9", 539.376, 194.250], ["M9", 539.376, 221.450], ["M9", 539.376, 225.450],
+  ["M9", 539.376, 229.450], ["M9", 539.376, 233.450], ["M9", 539.376, 237.450],
+  ["M9", 539.376, 264.650], ["M9", 539.376, 268.650], ["M9", 539.376, 272.650],
+  ["M9", 539.376, 276.650], ["M9", 539.376, 280.650], ["M9", 582.576, 5.450],
+  ["M9", 582.576, 9.450], ["M9", 582.576, 13.450], ["M9", 582.576, 17.450],
+  ["M9", 582.576, 21.450], ["M9", 582.576, 48.650], ["M9", 582.576, 52.650],
+  ["M9", 582.576, 56.650], ["M9", 582.576, 60.650], ["M9", 582.576, 64.650],
+  ["M9", 582.576, 91.850], ["M9", 582.576, 95.850], ["M9", 582.576, 99.850],
+  ["M9", 582.576, 103.850], ["M9", 582.576, 107.850], ["M9", 582.576, 135.050],
+  ["M9", 582.576, 139.050], ["M9", 582.576, 143.050], ["M9", 582.576, 147.050],
+  ["M9", 582.576, 151.050], ["M9", 582.576, 178.250], ["M9", 582.576, 182.250],
+  ["M9", 582.576, 186.250], ["M9", 582.576, 190.250], ["M9", 582.576, 194.250],
+  ["M9", 582.576, 221.450], ["M9", 582.576, 225.450], ["M9", 582.576, 229.450],
+  ["M9", 582.576, 233.450], ["M9", 582.576, 237.450], ["M9", 582.576, 264.650],
+  ["M9", 582.576, 268.650], ["M9", 582.576, 272.650], ["M9", 582.576, 276.650],
+  ["M9", 582.576, 280.650]
 ]
 sources.VSS = [
-  ["M9", 59.424, 42.170], ["M9", 59.424, 46.170], ["M9", 59.424, 50.170], ["M9", 59.424, 54.170],
-  ["M9", 59.424, 58.170], ["M9", 59.424, 85.370], ["M9", 59.424, 89.370], ["M9", 59.424, 93.370],
-  ["M9", 59.424, 97.370], ["M9", 59.424, 101.370], ["M9", 59.424, 128.570],
-  ["M9", 59.424, 132.570], ["M9", 59.424, 136.570], ["M9", 59.424, 140.570],
-  ["M9", 59.424, 144.570], ["M9", 59.424, 171.770], ["M9", 59.424, 175.770],
-  ["M9", 59.424, 179.770], ["M9", 59.424, 183.770], ["M9", 59.424, 187.770],
-  ["M9", 59.424, 214.970], ["M9", 59.424, 218.970], ["M9", 59.424, 222.970],
-  ["M9", 59.424, 226.970], ["M9", 59.424, 230.970], ["M9", 59.424, 258.170],
-  ["M9", 59.424, 262.170], ["M9", 59.424, 266.170], ["M9", 59.424, 270.170],
-  ["M9", 59.424, 274.170], ["M9", 102.624, 42.170], ["M9", 102.624, 46.170],
-  ["M9", 102.624, 50.170], ["M9", 102.624, 54.170], ["M9", 102.624, 58.170],
-  ["M9", 102.624, 85.370], ["M9", 102.624, 89.370], ["M9", 102.624, 93.370],
-  ["M9", 102.624, 97.370], ["M9", 102.624, 101.370], ["M9", 102.624, 128.570],
-  ["M9", 102.624, 132.570], ["M9", 102.624, 136.570], ["M9", 102.624, 140.570],
-  ["M9", 102.624, 144.570], ["M9", 102.624, 171.770], ["M9", 102.624, 175.770],
-  ["M9", 102.624, 179.770], ["M9", 102.624, 183.770], ["M9", 102.624, 187.770],
-  ["M9", 102.624, 214.970], ["M9", 102.624, 218.970], ["M9", 102.624, 222.970],
-  ["M9", 102.624, 226.970], ["M9", 102.624, 230.970], ["M9", 102.624, 258.170],
-  ["M9", 102.624, 262.170], ["M9", 102.624, 266.170], ["M9", 102.624, 270.170],
-  ["M9", 102.624, 274.170], ["M9", 145.824, 42.170], ["M9", 145.824, 46.170],
-  ["M9", 145.824, 50.170], ["M9", 145.824, 54.170], ["M9", 145.824, 58.170],
-  ["M9", 145.824, 85.370], ["M9", 145.824, 89.370], ["M9", 145.824, 93.370],
-  ["M9", 145.824, 97.370], ["M9", 145.824, 101.370], ["M9", 145.824, 128.570],
-  ["M9", 145.824, 132.570], ["M9", 145.824, 136.570], ["M9", 145.824, 140.570],
-  ["M9", 145.824, 144.570], ["M9", 145.824, 171.770], ["M9", 145.824, 175.770],
-  ["M9", 145.824, 179.770], ["M9", 145.824, 183.770], ["M9", 145.824, 187.770],
-  ["M9", 145.824, 214.970], ["M9", 145.824, 218.970], ["M9", 145.824, 222.970],
-  ["M9", 145.824, 226.970], ["M9", 145.824, 230.970], ["M9", 145.824, 258.170],
-  ["M9", 145.824, 262.170], ["M9", 145.824, 266.170], ["M9", 145.824, 270.170],
-  ["M9", 145.824, 274.170], ["M9", 189.024, 42.170], ["M9", 189.024, 46.170],
-  ["M9", 189.024, 50.170], ["M9", 189.024, 54.170], ["M9", 189.024, 58.170],
-  ["M9", 189.024, 85.370], ["M9", 189.024, 89.370], ["M9", 189.024, 93.370],
-  ["M9", 189.024, 97.370], ["M9", 189.024, 101.370], ["M9", 189.024, 128.570],
-  ["M9", 189.024, 132.570], ["M9", 189.024, 136.570], ["M9", 189.024, 140.570],
-  ["M9", 189.024, 144.570], ["M9", 189.024, 171.770], ["M9", 189.024, 175.770],
-  ["M9", 189.024, 179.770], ["M9", 189.024, 183.770], ["M9", 189.024, 187.770],
-  ["M9", 189.024, 214.970], ["M9", 189.024, 218.970], ["M9", 189.024, 222.970],
-  ["M9", 189.024, 226.970], ["M9", 189.024, 230.970], ["M9", 189.024, 258.170],
-  ["M9", 189.024, 262.170], ["M9", 189.024, 266.170], ["M9", 189.024, 270.170],
-  ["M9", 189.024, 274.170], ["M9", 232.224, 42.170], ["M9", 232.224, 46.170],
-  ["M9", 232.224, 50.170], ["M9", 232.224, 54.170], ["M9", 232.224, 58.170],
-  ["M9", 232.224, 85.370], ["M9", 232.224, 89.370], ["M9", 232.224, 93.370],
-  ["M9", 232.224, 97.370], ["M9", 232.224, 101.370], ["M9", 232.224, 128.570],
-  ["M9", 232.224, 132.570], ["M9", 232.224, 136.570], ["M9", 232.224, 140.570],
-  ["M9", 232.224, 144.570], ["M9", 232.224, 171.770], ["M9", 232.224, 175.770],
-  ["M9", 232.224, 179.770], ["M9", 232.224, 183.770], ["M9", 232.224, 187.770],
-  ["M9", 232.224, 214.970], ["M9", 232.224, 218.970], ["M9", 232.224, 222.970],
-  ["M9", 232.224, 226.970], ["M9", 232.224, 230.970], ["M9", 232.224, 258.170],
-  ["M9", 232.224, 262.170], ["M9", 232.224, 266.170], ["M9", 232.224, 270.170],
-  ["M9", 232.224, 274.170], ["M9", 275.424, 42.170], ["M9", 275.424, 46.170],
-  ["M9", 275.424, 50.170], ["M9", 275.424, 54.170], ["M9", 275.424, 58.170],
-  ["M9", 275.424, 85.370], ["M9", 275.424, 89.370], ["M9", 275.424, 93.370],
-  ["M9", 275.424, 97.370], ["M9", 275.424, 101.370], ["M9", 275.424, 128.570],
-  ["M9", 275.424, 132.570], ["M9", 275.424, 136.570], ["M9", 275.424, 140.570],
-  ["M9", 275.424, 144.570], ["M9", 275.424, 171.770], ["M9", 275.424, 175.770],
-  ["M9", 275.424, 179.770], ["M9", 275.424, 183.770], ["M9", 275.424, 187.770],
-  ["M9", 275.424, 214.970], ["M9", 275.424, 218.970], ["M9", 275.424, 222.970],
-  ["M9", 275.424, 226.970], ["M9", 275.424, 230.970], ["M9", 275.424, 258.170],
-  ["M9", 275.424, 262.170], ["M9", 275.424, 266.170], ["M9", 275.424, 270.170],
-  ["M9", 275.424, 274.170], ["M9", 318.624, 42.170], ["M9", 318.624, 46.170],
-  ["M9", 318.624, 50.170], ["M9", 318.624, 54.170], ["M9", 318.624, 58.170],
-  ["M9", 318.624, 85.370], ["M9", 318.624, 89.370], ["M9", 318.624, 93.370],
-  ["M9", 318.624, 97.370], ["M9", 318.624, 101.370], ["M9", 318.624, 128.570],
-  ["M9", 318.624, 132.570], ["M9", 318.624, 136.570], ["M9", 318.624, 140.570],
-  ["M9", 318.624, 144.570], ["M9", 318.624, 171.770], ["M9", 318.624, 175.770],
-  ["M9", 318.624, 179.770], ["M9", 318.624, 183.770], ["M9", 318.624, 187.770],
-  ["M9", 318.624, 214.970], ["M9", 318.624, 218.970], ["M9", 318.624, 222.970],
-  ["M9", 318.624, 226.970], ["M9", 318.624, 230.970], ["M9", 318.624, 258.170],
-  ["M9", 318.624, 262.170], ["M9", 318.624, 266.170], ["M9", 318.624, 270.170],
-  ["M9", 318.624, 274.170], ["M9", 361.824, 42.170], ["M9", 361.824, 46.170],
-  ["M9", 361.824, 50.170], ["M9", 361.824, 54.170], ["M9", 361.824, 58.170],
-  ["M9", 361.824, 85.370], ["M9", 361.824, 89.370], ["M9", 361.824, 93.370],
-  ["M9", 361.824, 97.370], ["M9", 361.824, 101.370], ["M9", 361.824, 128.570],
-  ["M9", 361.824, 132.570], ["M9", 361.824, 136.570], ["M9", 361.824, 140.570],
-  ["M9", 361.824, 144.570], ["M9", 361.824, 171.770], ["M9", 361.824, 175.770],
-  ["M9", 361.824, 179.770], ["M9", 361.824, 183.770], ["M9", 361.824, 187.770],
-  ["M9", 361.824, 214.970], ["M9", 361.824, 218.970], ["M9", 361.824, 222.970],
-  ["M9", 361.824, 226.970], ["M9", 361.824, 230.970], ["M9", 361.824, 258.170],
-  ["M9", 361.824, 262.170], ["M9", 361.824, 266.170], ["M9", 361.824, 270.170],
-  ["M9", 361.824, 274.170], ["M9", 405.024, 42.170], ["M9", 405.024, 46.170],
-  ["M9", 405.024, 50.170], ["M9", 405.024, 54.170], ["M9", 405.024, 58.170],
-  ["M9", 405.024, 85.370], ["M9", 405.024, 89.370], ["M9", 405.024, 93.370],
-  ["M9", 405.024, 97.370], ["M9", 405.024, 101.370], ["M9", 405.024, 128.570],
-  ["M9", 405.024, 132.570], ["M9", 405.024, 136.570], ["M9", 405.024, 140.570],
-  ["M9", 405.024, 144.570], ["M9", 405.024, 171.770], ["M9", 405.024, 175.770],
-  ["M9", 405.024, 179.770], ["M9", 405.024, 183.770], ["M9", 405.024, 187.770],
-  ["M9", 405.024, 214.970], ["M9", 405.024, 218.970], ["M9", 405.024, 222.970],
-  ["M9", 405.024, 226.970], ["M9", 405.024, 230.970], ["M9", 405.024, 258.170],
-  ["M9", 405.024, 262.170], ["M9", 405.024, 266.170], ["M9", 405.024, 270.170],
-  ["M9", 405.024, 274.170], ["M9", 448.224, 42.170], ["M9", 448.224, 46.170],
-  ["M9", 448.224, 50.170], ["M9", 448.224, 54.170], ["M9", 448.224, 58.170],
-  ["M9", 448.224, 85.370], ["M9", 448.224, 89.370], ["M9", 448.224, 93.370],
-  ["M9", 448.224, 97.370], ["M9", 448.224, 101.370], ["M9", 448.224, 128.570],
-  ["M9", 448.224, 132.570], ["M9", 448.224, 136.570], ["M9", 448.224, 140.570],
-  ["M9", 448.224, 144.570], ["M9", 448.224, 171.770], ["M9", 448.224, 175.770],
-  ["M9", 448.224, 179.770], ["M9", 448.224, 183.770], ["M9", 448.224, 187.770],
-  ["M9", 448.224, 214.970], ["M9", 448.224, 218.970], ["M9", 448.224, 222.970],
-  ["M9", 448.224, 226.970], ["M9", 448.224, 230.970], ["M9", 448.224, 258.170],
-  ["M9", 448.224, 262.170], ["M9", 448.224, 266.170], ["M9", 448.224, 270.170],
-  ["M9", 448.224, 274.170], ["M9", 491.424, 42.170], ["M9", 491.424, 46.170],
-  ["M9", 491.424, 50.170], ["M9", 491.424, 54.170], ["M9", 491.424, 58.170],
-  ["M9", 491.424, 85.370], ["M9", 491.424, 89.370], ["M9", 491.424, 93.370],
-  ["M9", 491.424, 97.370], ["M9", 491.424, 101.370], ["M9", 491.424, 128.570],
-  ["M9", 491.424, 132.570], ["M9", 491.424, 136.570], ["M9", 491.424, 140.570],
-  ["M9", 491.424, 144.570], ["M9", 491.424, 171.770], ["M9", 491.424, 175.770],
-  ["M9", 491.424, 179.770], ["M9", 491.424, 183.770], ["M9", 491.424, 187.770],
-  ["M9", 491.424, 214.970], ["M9", 491.424, 218.970], ["M9", 491.424, 222.970],
-  ["M9", 491.424, 226.970], ["M9", 491.424, 230.970], ["M9", 491.424, 258.170],
-  ["M9", 491.424, 262.170], ["M9", 491.424, 266.170], ["M9", 491.424, 270.170],
-  ["M9", 491.424, 274.170], ["M9", 534.624, 42.170], ["M9", 534.624, 46.170],
-  ["M9", 534.624, 50.170], ["M9", 534.624, 54.170], ["M9", 534.624, 58.170],
-  ["M9", 534.624, 85.370], ["M9", 534.624, 89.370], ["M9", 534.624, 93.370],
-  ["M9", 534.624, 97.370], ["M9", 534.624, 101.370], ["M9", 534.624, 128.570],
-  ["M9", 534.624, 132.570], ["M9", 534.624, 136.570], ["M9", 534.624, 140.570],
-  ["M9", 534.624, 144.570], ["M9", 534.624, 171.770], ["M9", 534.624, 175.770],
-  ["M9", 534.624, 179.770], ["M9", 534.624, 183.770], ["M9", 534.624, 187.770],
-  ["M9", 534.624, 214.970], ["M9", 534.624, 218.970], ["M9", 534.624, 222.970],
-  ["M9", 534.624, 226.970], ["M9", 534.624, 230.970], ["M9", 534.624, 258.170],
-  ["M9", 534.624, 262.170], ["M9", 534.624, 266.170], ["M9", 534.624, 270.170],
-  ["M9", 534.624, 274.170], ["M9", 577.824, 42.170], ["M9", 577.824, 46.170],
-  ["M9", 577.824, 50.170], ["M9", 577.824, 54.170], ["M9", 577.824, 58.170],
-  ["M9", 577.824, 85.370], ["M9", 577.824, 89.370], ["M9", 577.824, 93.370],
-  ["M9", 577.824, 97.370], ["M9", 577.824, 101.370], ["M9", 577.824, 128.570],
-  ["M9", 577.824, 132.570], ["M9", 577.824, 136.570], ["M9", 577.824, 140.570],
-  ["M9", 577.824, 144.570], ["M9", 577.824, 171.770], ["M9", 577.824, 175.770],
-  ["M9", 577.824, 179.770], ["M9", 577.824, 183.770], ["M9", 577.824, 187.770],
-  ["M9", 577.824, 214.970], ["M9", 577.824, 218.970], ["M9", 577.824, 222.970],
-  ["M9", 577.824, 226.970], ["M9", 577.824, 230.970], ["M9", 577.824, 258.170],
-  ["M9", 577.824, 262.170], ["M9", 577.824, 266.170], ["M9", 577.824, 270.170],
-  ["M9", 577.824, 274.170]
+  ["M9", 53.376, 27.050], ["M9", 53.376, 31.050], ["M9", 53.376, 35.050], ["M9", 53.376, 39.050],
+  ["M9", 53.376, 43.050], ["M9", 53.376, 70.250], ["M9", 53.376, 74.250], ["M9", 53.376, 78.250],
+  ["M9", 53.376, 82.250], ["M9", 53.376, 86.250], ["M9", 53.376, 113.450],
+  ["M9", 53.376, 117.450], ["M9", 53.376, 121.450], ["M9", 53.376, 125.450],
+  ["M9", 53.376, 129.450], ["M9", 53.376, 156.650], ["M9", 53.376, 160.650],
+  ["M9", 53.376, 164.650], ["M9", 53.376, 168.650], ["M9", 53.376, 172.650],
+  ["M9", 53.376, 199.850], ["M9", 53.376, 203.850], ["M9", 53.376, 207.850],
+  ["M9", 53.376, 211.850], ["M9", 53.376, 215.850], ["M9", 53.376, 243.050],
+  ["M9", 53.376, 247.050], ["M9", 53.376, 251.050], ["M9", 53.376, 255.050],
+  ["M9", 53.376, 259.050], ["M9", 53.376, 286.250], ["M9", 53.376, 290.250],
+  ["M9", 53.376, 294.250], ["M9", 53.376, 298.250], ["M9", 53.376, 302.250],
+  ["M9", 96.576, 27.050], ["M9", 96.576, 31.050], ["M9", 96.576, 35.050], ["M9", 96.576, 39.050],
+  ["M9", 96.576, 43.050], ["M9", 96.576, 70.250], ["M9", 96.576, 74.250], ["M9", 96.576, 78.250],
+  ["M9", 96.576, 82.250], ["M9", 96.576, 86.250], ["M9", 96.576, 113.450],
+  ["M9", 96.576, 117.450], ["M9", 96.576, 121.450], ["M9", 96.576, 125.450],
+  ["M9", 96.576, 129.450], ["M9", 96.576, 156.650], ["M9", 96.576, 160.650],
+  ["M9", 96.576, 164.650], ["M9", 96.576, 168.650], ["M9", 96.576, 172.650],
+  ["M9", 96.576, 199.850], ["M9", 96.576, 203.850], ["M9", 96.576, 207.850],
+  ["M9", 96.576, 211.850], ["M9", 96.576, 215.850], ["M9", 96.576, 243.050],
+  ["M9", 96.576, 247.050], ["M9", 96.576, 251.050], ["M9", 96.576, 255.050],
+  ["M9", 96.576, 259.050], ["M9", 96.576, 286.250], ["M9", 96.576, 290.250],
+  ["M9", 96.576, 294.250], ["M9", 96.576, 298.250], ["M9", 96.576, 302.250],
+  ["M9", 139.776, 27.050], ["M9", 139.776, 31.050], ["M9", 139.776, 35.050],
+  ["M9", 139.776, 39.050], ["M9", 139.776, 43.050], ["M9", 139.776, 70.250],
+  ["M9", 139.776, 74.250], ["M9", 139.776, 78.250], ["M9", 139.776, 82.250],
+  ["M9", 139.776, 86.250], ["M9", 139.776, 113.450], ["M9", 139.776, 117.450],
+  ["M9", 139.776, 121.450], ["M9", 139.776, 125.450], ["M9", 139.776, 129.450],
+  ["M9", 139.776, 156.650], ["M9", 139.776, 160.650], ["M9", 139.776, 164.650],
+  ["M9", 139.776, 168.650], ["M9", 139.776, 172.650], ["M9", 139.776, 199.850],
+  ["M9", 139.776, 203.850], ["M9", 139.776, 207.850], ["M9", 139.776, 211.850],
+  ["M9", 139.776, 215.850], ["M9", 139.776, 243.050], ["M9", 139.776, 247.050],
+  ["M9", 139.776, 251.050], ["M9", 139.776, 255.050], ["M9", 139.776, 259.050],
+  ["M9", 139.776, 286.250], ["M9", 139.776, 290.250], ["M9", 139.776, 294.250],
+  ["M9", 139.776, 298.250], ["M9", 139.776, 302.250], ["M9", 182.976, 27.050],
+  ["M9", 182.976, 31.050], ["M9", 182.976, 35.050], ["M9", 182.976, 39.050],
+  ["M9", 182.976, 43.050], ["M9", 182.976, 70.250], ["M9", 182.976, 74.250],
+  ["M9", 182.976, 78.250], ["M9", 182.976, 82.250], ["M9", 182.976, 86.250],
+  ["M9", 182.976, 113.450], ["M9", 182.976, 117.450], ["M9", 182.976, 121.450],
+  ["M9", 182.976, 125.450], ["M9", 182.976, 129.450], ["M9", 182.976, 156.650],
+  ["M9", 182.976, 160.650], ["M9", 182.976, 164.650], ["M9", 182.976, 168.650],
+  ["M9", 182.976, 172.650], ["M9", 182.976, 199.850], ["M9", 182.976, 203.850],
+  ["M9", 182.976, 207.850], ["M9", 182.976, 211.850], ["M9", 182.976, 215.850],
+  ["M9", 182.976, 243.050], ["M9", 182.976, 247.050], ["M9", 182.976, 251.050],
+  ["M9", 182.976, 255.050], ["M9", 182.976, 259.050], ["M9", 182.976, 286.250],
+  ["M9", 182.976, 290.250], ["M9", 182.976, 294.250], ["M9", 182.976, 298.250],
+  ["M9", 182.976, 302.250], ["M9", 226.176, 27.050], ["M9", 226.176, 31.050],
+  ["M9", 226.176, 35.050], ["M9", 226.176, 39.050], ["M9", 226.176, 43.050],
+  ["M9", 226.176, 70.250], ["M9", 226.176, 74.250], ["M9", 226.176, 78.250],
+  ["M9", 226.176, 82.250], ["M9", 226.176, 86.250], ["M9", 226.176, 113.450],
+  ["M9", 226.176, 117.450], ["M9", 226.176, 121.450], ["M9", 226.176, 125.450],
+  ["M9", 226.176, 129.450], ["M9", 226.176, 156.650], ["M9", 226.176, 160.650],
+  ["M9", 226.176, 164.650], ["M9", 226.176, 168.650], ["M9", 226.176, 172.650],
+  ["M9", 226.176, 199.850], ["M9", 226.176, 203.850], ["M9", 226.176, 207.850],
+  ["M9", 226.176, 211.850], ["M9", 226.176, 215.850], ["M9", 226.176, 243.050],
+  ["M9", 226.176, 247.050], ["M9", 226.176, 251.050], ["M9", 226.176, 255.050],
+  ["M9", 226.176, 259.050], ["M9", 226.176, 286.250], ["M9", 226.176, 290.250],
+  ["M9", 226.176, 294.250], ["M9", 226.176, 298.250], ["M9", 226.176, 302.250],
+  ["M9", 269.376, 27.050], ["M9", 269.376, 31.050], ["M9", 269.376, 35.050],
+  ["M9", 269.376, 39.050], ["M9", 269.376, 43.050], ["M9", 269.376, 70.250],
+  ["M9", 269.376, 74.250], ["M9", 269.376, 78.250], ["M9", 269.376, 82.250],
+  ["M9", 269.376, 86.250], ["M9", 269.376, 113.450], ["M9", 269.376, 117.450],
+  ["M9", 269.376, 121.450], ["M9", 269.376, 125.450], ["M9", 269.376, 129.450],
+  ["M9", 269.376, 156.650], ["M9", 269.376, 160.650], ["M9", 269.376, 164.650],
+  ["M9", 269.376, 168.650], ["M9", 269.376, 172.650], ["M9", 269.376, 199.850],
+  ["M9", 269.376, 203.850], ["M9", 269.376, 207.850], ["M9", 269.376, 211.850],
+  ["M9", 269.376, 215.850], ["M9", 269.376, 243.050], ["M9", 269.376, 247.050],
+  ["M9", 269.376, 251.050], ["M9", 269.376, 255.050], ["M9", 269.376, 259.050],
+  ["M9", 269.376, 286.250], ["M9", 269.376, 290.250], ["M9", 269.376, 294.250],
+  ["M9", 269.376, 298.250], ["M9", 269.376, 302.250], ["M9", 312.576, 27.050],
+  ["M9", 312.576, 31.050], ["M9", 312.576, 35.050], ["M9", 312.576, 39.050],
+  ["M9", 312.576, 43.050], ["M9", 312.576, 70.250], ["M9", 312.576, 74.250],
+  ["M9", 312.576, 78.250], ["M9", 312.576, 82.250], ["M9", 312.576, 86.250],
+  ["M9", 312.576, 113.450], ["M9", 312.576, 117.450], ["M9", 312.576, 121.450],
+  ["M9", 312.576, 125.450], ["M9", 312.576, 129.450], ["M9", 312.576, 156.650],
+  ["M9", 312.576, 160.650], ["M9", 312.576, 164.650], ["M9", 312.576, 168.650],
+  ["M9", 312.576, 172.650], ["M9", 312.576, 199.850], ["M9", 312.576, 203.850],
+  ["M9", 312.576, 207.850], ["M9", 312.576, 211.850], ["M9", 312.576, 215.850],
+  ["M9", 312.576, 243.050], ["M9", 312.576, 247.050], ["M9", 312.576, 251.050],
+  ["M9", 312.576, 255.050], ["M9", 312.576, 259.050], ["M9", 312.576, 286.250],
+  ["M9", 312.576, 290.250], ["M9", 312.576, 294.250], ["M9", 312.576, 298.250],
+  ["M9", 312.576, 302.250], ["M9", 355.776, 27.050], ["M9", 355.776, 31.050],
+  ["M9", 355.776, 35.050], ["M9", 355.776, 39.050], ["M9", 355.776, 43.050],
+  ["M9", 355.776, 70.250], ["M9", 355.776, 74.250], ["M9", 355.776, 78.250],
+  ["M9", 355.776, 82.250], ["M9", 355.776, 86.250], ["M9", 355.776, 113.450],
+  ["M9", 355.776, 117.450], ["M9", 355.776, 121.450], ["M9", 355.776, 125.450],
+  ["M9", 355.776, 129.450], ["M9", 355.776, 156.650], ["M9", 355.776, 160.650],
+  ["M9", 355.776, 164.650], ["M9", 355.776, 168.650], ["M9", 355.776, 172.650],
+  ["M9", 355.776, 199.850], ["M9", 355.776, 203.850], ["M9", 355.776, 207.850],
+  ["M9", 355.776, 211.850], ["M9", 355.776, 215.850], ["M9", 355.776, 243.050],
+  ["M9", 355.776, 247.050], ["M9", 355.776, 251.050], ["M9", 355.776, 255.050],
+  ["M9", 355.776, 259.050], ["M9", 355.776, 286.250], ["M9", 355.776, 290.250],
+  ["M9", 355.776, 294.250], ["M9", 355.776, 298.250], ["M9", 355.776, 302.250],
+  ["M9", 398.976, 27.050], ["M9", 398.976, 31.050], ["M9", 398.976, 35.050],
+  ["M9", 398.976, 39.050], ["M9", 398.976, 43.050], ["M9", 398.976, 70.250],
+  ["M9", 398.976, 74.250], ["M9", 398.976, 78.250], ["M9", 398.976, 82.250],
+  ["M9", 398.976, 86.250], ["M9", 398.976, 113.450], ["M9", 398.976, 117.450],
+  ["M9", 398.976, 121.450], ["M9", 398.976, 125.450], ["M9", 398.976, 129.450],
+  ["M9", 398.976, 156.650], ["M9", 398.976, 160.650], ["M9", 398.976, 164.650],
+  ["M9", 398.976, 168.650], ["M9", 398.976, 172.650], ["M9", 398.976, 199.850],
+  ["M9", 398.976, 203.850], ["M9", 398.976, 207.850], ["M9", 398.976, 211.850],
+  ["M9", 398.976, 215.850], ["M9", 398.976, 243.050], ["M9", 398.976, 247.050],
+  ["M9", 398.976, 251.050], ["M9", 398.976, 255.050], ["M9", 398.976, 259.050],
+  ["M9", 398.976, 286.250], ["M9", 398.976, 290.250], ["M9", 398.976, 294.250],
+  ["M9", 398.976, 298.250], ["M9", 398.976, 302.250], ["M9", 442.176, 27.050],
+  ["M9", 442.176, 31.050], ["M9", 442.176, 35.050], ["M9", 442.176, 39.050],
+  ["M9", 442.176, 43.050], ["M9", 442.176, 70.250], ["M9", 442.176, 74.250],
+  ["M9", 442.176, 78.250], ["M9", 442.176, 82.250], ["M9", 442.176, 86.250],
+  ["M9", 442.176, 113.450], ["M9", 442.176, 117.450], ["M9", 442.176, 121.450],
+  ["M9", 442.176, 125.450], ["M9", 442.176, 129.450], ["M9", 442.176, 156.650],
+  ["M9", 442.176, 160.650], ["M9", 442.176, 164.650], ["M9", 442.176, 168.650],
+  ["M9", 442.176, 172.650], ["M9", 442.176, 199.850], ["M9", 442.176, 203.850],
+  ["M9", 442.176, 207.850], ["M9", 442.176, 211.850], ["M9", 442.176, 215.850],
+  ["M9", 442.176, 243.050], ["M9", 442.176, 247.050], ["M9", 442.176, 251.050],
+  ["M9", 442.176, 255.050], ["M9", 442.176, 259.050], ["M9", 442.176, 286.250],
+  ["M9", 442.176, 290.250], ["M9", 442.176, 294.250], ["M9", 442.176, 298.250],
+  ["M9", 442.176, 302.250], ["M9", 485.376, 27.050], ["M9", 485.376, 31.050],
+  ["M9", 485.376, 35.050], ["M9", 485.376, 39.050], ["M9", 485.376, 43.050],
+  ["M9", 485.376, 70.250], ["M9", 485.376, 74.250], ["M9", 485.376, 78.250],
+  ["M9", 485.376, 82.250], ["M9", 485.376, 86.250], ["M9", 485.376, 113.450],
+  ["M9", 485.376, 117.450], ["M9", 485.376, 121.450], ["M9", 485.376, 125.450],
+  ["M9", 485.376, 129.450], ["M9", 485.376, 156.650], ["M9", 485.376, 160.650],
+  ["M9", 485.376, 164.650], ["M9", 485.376, 168.650], ["M9", 485.376, 172.650],
+  ["M9", 485.376, 199.850], ["M9", 485.376, 203.850], ["M9", 485.376, 207.850],
+  ["M9", 485.376, 211.850], ["M9", 485.376, 215.850], ["M9", 485.376, 243.050],
+  ["M9", 485.376, 247.050], ["M9", 485.376, 251.050], ["M9", 485.376, 255.050],
+  ["M9", 485.376, 259.050], ["M9", 485.376, 286.250], ["M9", 485.376, 290.250],
+  ["M9", 485.376, 294.250], ["M9", 485.376, 298.250], ["M9", 485.376, 302.250],
+  ["M9", 528.576, 27.050], ["M9", 528.576, 31.050], ["M9", 528.576, 35.050],
+  ["M9", 528.576, 39.050], ["M9", 528.576, 43.050], ["M9", 528.576, 70.250],
+  ["M9", 528.576, 74.250], ["M9", 528.576, 78.250], ["M9", 528.576, 82.250],
+  ["M9", 528.576, 86.250], ["M9", 528.576, 113.450], ["M9", 528.576, 117.450],
+  ["M9", 528.576, 121.450], ["M9", 528.576, 125.450], ["M9", 528.576, 129.450],
+  ["M9", 528.576, 156.650], ["M9", 528.576, 160.650], ["M9", 528.576, 164.650],
+  ["M9", 528.576, 168.650], ["M9", 528.576, 172.650], ["M9", 528.576, 199.850],
+  ["M9", 528.576, 203.850], ["M9", 528.576, 207.850], ["M9", 528.576, 211.850],
+  ["M9", 528.576, 215.850], ["M9", 528.576, 243.050], ["M9", 528.576, 247.050],
+  ["M9", 528.576, 251.050], ["M9", 528.576, 255.050], ["M9", 528.576, 259.050],
+  ["M9", 528.576, 286.250], ["M9", 528.576, 290.250], ["M9", 528.576, 294.250],
+  ["M9", 528.576, 298.250], ["M9", 528.576, 302.250], ["M9", 571.776, 27.050],
+  ["M9", 571.776, 31.050], ["M9", 571.776, 35.050], ["M9", 571.776, 39.050],
+  ["M9", 571.776, 43.050], ["M9", 571.776, 70.250], ["M9", 571.776, 74.250],
+  ["M9", 571.776, 78.250], ["M9", 571.776, 82.250], ["M9", 571.776, 86.250],
+  ["M9", 571.776, 113.450], ["M9", 571.776, 117.450], ["M9", 571.776, 121.450],
+  ["M9", 571.776, 125.450], ["M9", 571.776, 129.450], ["M9", 571.776, 156.650],
+  ["M9", 571.776, 160.650], ["M9", 571.776, 164.650], ["M9", 571.776, 168.650],
+  ["M9", 571.776, 172.650], ["M9", 571.776, 199.850], ["M9", 571.776, 203.850],
+  ["M9", 571.776, 207.850], ["M9", 571.776, 211.850], ["M9", 571.776, 215.850],
+  ["M9", 571.776, 243.050], ["M9", 571.776, 247.050], ["M9", 571.776, 251.050],
+  ["M9", 571.776, 255.050], ["M9", 571.776, 259.050], ["M9", 571.776, 286.250],
+  ["M9", 571.776, 290.250], ["M9", 571.776, 294.250], ["M9", 571.776, 298.250],
+  ["M9", 571.776, 302.250], ["M9", 614.976, 27.050], ["M9", 614.976, 31.050],
+  ["M9", 614.976, 35.050], ["M9", 614.976, 39.050], ["M9", 614.976, 43.050],
+  ["M9", 614.976, 70.250], ["M9", 614.976, 74.250], ["M9", 614.976, 78.250],
+  ["M9", 614.976, 82.250], ["M9", 614.976, 86.250], ["M9", 614.976, 113.450],
+  ["M9", 614.976, 117.450], ["M9", 614.976, 121.450], ["M9", 614.976, 125.450],
+  ["M9", 614.976, 129.450], ["M9", 614.976, 156.650], ["M9", 614.976, 160.650],
+  ["M9", 614.976, 164.650], ["M9", 614.976, 168.650], ["M9", 614.976, 172.650],
+  ["M9", 614.976, 199.850], ["M9", 614.976, 203.850], ["M9", 614.976, 207.850],
+  ["M9", 614.976, 211.850], ["M9", 614.976, 215.850], ["M9", 614.976, 243.050],
+  ["M9", 614.976, 247.050], ["M9", 614.976, 251.050], ["M9", 614.976, 255.050],
+  ["M9", 614.976, 259.050], ["M9", 614.976, 286.250], ["M9", 614.976, 290.250],
+  ["M9", 614.976, 294.250], ["M9", 614.976, 298.250], ["M9", 614.976, 302.250]
 ]
 # End generated bump sources
 

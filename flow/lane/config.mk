@@ -40,8 +40,9 @@ export GDS_ALLOW_EMPTY = fake.*
 export LANE_UTILIZATION = 52
 export LANE_ASPECT      = 1.2
 export LANE_MARGIN      = 1.08
-# Outline frozen at the first full pass (52.06% at the start then)
-export LANE_DIE_SIZE    = 139.212 116.370
+# Outline frozen at the pass of the 32-entry sequence FIFO (commit fcf5ab9), derived from its
+# synthesis at 52% starting utilization
+export LANE_DIE_SIZE    = 146.988 122.850
 export PRE_FLOORPLAN_TCL  = $(PROJECT_DIR)/flow/lane/floorplan_size.tcl
 export FOOTPRINT_TCL      = $(PROJECT_DIR)/flow/lane/pins.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/lane/scan_swap.tcl
