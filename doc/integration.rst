@@ -1,7 +1,8 @@
 Integration notes
 =================
 
-Cardoon-CWE is delivered as one hard block, ``cwe_top``, of 604.848 x 294.740 um in ASAP7. It
+Cardoon-CWE is delivered as one hard block, ``cwe_top``, of 635.952 x 307.700 um in ASAP7 (the
+outline of the current RTL; the layout of the RTL before it was 604.848 x 294.740 um). It
 holds eight identical ``cwe_lane`` instances in two rows of four, with the top's own logic in a
 spine between the rows and in a strip along the north edge. The block abuts the host write
 buffer manager along its north edge, which carries every ingress and egress pin, and takes its
@@ -11,7 +12,8 @@ and M9 carry only the power grid, which is fed from bumps on M9.
 Every figure below names the run that made it. Those of the top come from the database of its
 ECO pass (``eco``, ``make top-eco`` at commit ``3a0e519``) on the layout of the RTL of commit
 ``ade11aa``, which sign-off and the hand-off read. Both levels have SIGNOFF PASS on their
-databases (the top's from a release run at commit ``53702a2``).
+databases (the top's from a release run at commit ``53702a2``). They are not yet figures of the
+current RTL, whose layout is being built (README).
 
 Pins
 ----
