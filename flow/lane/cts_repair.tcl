@@ -101,6 +101,53 @@ dict for {inst_name pin_names} $macro_pins {
     [expr {double($x) / $dbu}] [expr {double($pin_y) / $dbu}] [$parent getName]]
   incr index
 }
+
+# Leaf buffers far from their registers. CTS can leave the buffers of a gated subtree stacked at
+# its clock gate, so that a leaf net runs tens of um to registers placed away from the gate and
+# the edge at the far ones passes the slew limit (94 ps at TT, behind the emitter's packer gate,
+# once the 32-entry FIFO had moved the packer's registers west). A leaf buffer more than
+# LANE_LEAF_REACH um from the centroid of its registers moves to that centroid; the detailed
+# placement below makes it legal.
+set reach [expr {round($::env(LANE_LEAF_REACH) * $dbu)}]
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver ""
+  set sinks 0
+  set sum_x 0
+  set sum_y 0
+  set leaf 1
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal]} {
+      set driver $inst
+      continue
+    }
+    set master [[$inst getMaster] getName]
+    if {![string match SDF* $master] && ![string match DFF* $master]} {
+      set leaf 0
+      break
+    }
+    lassign [$inst getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+    incr sinks
+  }
+  if {!$leaf || $driver eq "" || $sinks == 0 || ![string match BUF* [[$driver getMaster] getName]]} {
+    continue
+  }
+  set centre_x [expr {$sum_x / $sinks}]
+  set centre_y [expr {$sum_y / $sinks}]
+  lassign [$driver getLocation] x y
+  set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+  if {$distance > $reach} {
+    $driver setLocation $centre_x $centre_y
+    $driver setPlacementStatus PLACED
+    puts [format "cts_repair: %s moved %.1f um to the centroid of its %d registers on %s" [$driver getName] \
+      [expr {double($distance) / $dbu}] $sinks [$net getName]]
+  }
+}
 global_connect
 
 # Port budgets now count from the tree's mean arrival, so the constraints are read again
