@@ -579,3 +579,47 @@ uncertainty, hold at the worst of SS and FF; a dash means the stage did not meas
      - 0 (drc, lvs and routing pass), 645,199 um
      - 5,580.4 (30,546 top cells)
      - ``literal_runs.rst``
+   * - literal-run streams of varied length (``make check-egress-workloads``, 56 runs, and 48 further sets)
+     - top
+     - ``532716f``
+     - RTL: every block within 4,633 cycles in its lane (before: 5,107)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``literal_streams.rst``
+   * - lane with the 32-entry FIFO, outline at 52% (``make lane-final lane-views``)
+     - lane
+     - ``0b142ec``
+     - sign-off fails clock slew at TT (94.2 ps)
+     - +0.088
+     - 0
+     - +0.010 at FF
+     - -
+     - 0
+     - 18,057.5 (146.988 x 122.850)
+     - ``literal_streams.rst``
+   * - lane, leaf buffers moved to their registers (``make lane-final lane-views``)
+     - lane
+     - ``7bc458e``
+     - final report
+     - +0.086
+     - 0
+     - +0.009 at FF
+     - -
+     - 0
+     - 18,057.5
+     - ``literal_streams.rst``
+   * - top trial on the first lane views (``make top-eco``, stopped in detailed routing)
+     - top
+     - ``0b142ec``
+     - global route
+     - +0.0201
+     - -
+     - +0.0100
+     - 0
+     - -
+     - 195,682 die (635.952 x 307.700)
+     - ``literal_streams.rst``

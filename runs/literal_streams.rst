@@ -147,3 +147,29 @@ Open
   700 cycles (Specification, Cycle budget). This is reasoned, not run.
 - The margin on the streams run is 67 cycles (4,633).
 - Both levels are to be laid out again at this RTL and signed off.
+
+Layout at this RTL
+------------------
+
+Lane. With the 32-entry FIFO the lane synthesizes to 44,022 cells (was 37,182), and the
+outline frozen at 139.212 x 116.370 um would have started at 58.2%. The outline is derived
+again at 52% (commit ``0b142ec``): 146.988 x 122.850 um, 52.09% at the start. A first pass
+(``make lane-final lane-views`` from ``0b142ec``) had setup +88 ps at SS and hold +10 ps at FF
+in its final report, and its ``signoff run signoff/cwe_lane.toml -j 3 --record`` failed one
+check: clock slew 94.2 ps at TT (limit 60) at ``u_emitter.pending[16]/CLK``, 19 of 6,241
+clock pins over. CTS had left the buffers of the packer's gated subtree stacked at its clock
+gate (x = 84.1 um), and one leaf net ran 33 um west to packer registers. The CTS repair now
+moves a leaf buffer more than 12 um from the centroid of its registers to that centroid
+(commit ``7bc458e``; four buffers of the packer's tree moved 32 to 41 um). The second pass from
+CTS on: setup +86 ps at SS, hold +21 ps at SS and +9 ps at FF, 47,458 cells, 6.8% SLVT, no
+electrical violator, 0 routing violations (final report, ``final_figures_func.txt``).
+
+Top. A trial run of the top at this RTL on the first lane views (``make top-eco`` from
+``0b142ec``): 22,924 synthesized cells (was 21,927, the arbiter's credits and the lanes'
+period counters), die 635.952 x 307.700 um; at placement setup -298.7 ps on the reset net's
+buffer chain into ``u_egress.u_format.lane_crc`` (the arbiter's own worst path, from a credit
+register through the grant to the format stage, had +70.1 ps); after the tree, setup +20.6 ps
+and hold +10.0 ps, mean clock insertion at the port registers 652.8 ps at SS with the worst
+14.2 ps off it (31.9 ps at FF); global route without overflow, setup +20.1 ps and hold
++10.0 ps. It was stopped in detailed routing, since the lane's second pass changed the lane's
+timing views, and the top was started again from its synthesis on them.

@@ -67,8 +67,9 @@ export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/lane/supply_connect.tcl
 export CTS_BUF_LIST     = BUFx12_ASAP7_75t_L
 export PRE_CTS_TCL      = $(PROJECT_DIR)/flow/lane/cts_prepare.tcl
 export POST_CTS_TCL     = $(PROJECT_DIR)/flow/lane/cts_repair.tcl
-# A clock leaf buffer further than this from the centroid of its registers moves to it (cts_repair.tcl)
-export LANE_LEAF_REACH ?= 12
+# A clock leaf buffer further than this from its farthest register moves to the middle of its
+# registers (cts_repair.tcl)
+export LANE_LEAF_REACH ?= 20
 export SKIP_CTS_REPAIR_TIMING = 1
 export LANE_FLOW_SDC    = $(PROJECT_DIR)/constraints/cwe_lane.flow.sdc
 

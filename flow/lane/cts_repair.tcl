@@ -105,18 +105,17 @@ dict for {inst_name pin_names} $macro_pins {
 # Leaf buffers far from their registers. CTS can leave the buffers of a gated subtree stacked at
 # its clock gate, so that a leaf net runs tens of um to registers placed away from the gate and
 # the edge at the far ones passes the slew limit (94 ps at TT, behind the emitter's packer gate,
-# once the 32-entry FIFO had moved the packer's registers west). A leaf buffer more than
-# LANE_LEAF_REACH um from the centroid of its registers moves to that centroid; the detailed
-# placement below makes it legal.
+# once the 32-entry FIFO had moved the packer's registers west). A leaf buffer whose farthest
+# register lies more than LANE_LEAF_REACH um away moves to the middle of its registers' box, with
+# the tree's dummy loads on its net; the detailed placement below makes them legal.
 set reach [expr {round($::env(LANE_LEAF_REACH) * $dbu)}]
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
     continue
   }
   set driver ""
-  set sinks 0
-  set sum_x 0
-  set sum_y 0
+  set sinks {}
+  set dummies {}
   set leaf 1
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
@@ -125,27 +124,43 @@ foreach net [$block getNets] {
       continue
     }
     set master [[$inst getMaster] getName]
+    if {[string match clkload* [$inst getName]]} {
+      lappend dummies $inst
+      continue
+    }
     if {![string match SDF* $master] && ![string match DFF* $master]} {
       set leaf 0
       break
     }
-    lassign [$inst getLocation] x y
-    incr sum_x $x
-    incr sum_y $y
-    incr sinks
+    lappend sinks [$inst getLocation]
   }
-  if {!$leaf || $driver eq "" || $sinks == 0 || ![string match BUF* [[$driver getMaster] getName]]} {
+  if {!$leaf || $driver eq "" || ![llength $sinks] || ![string match BUF* [[$driver getMaster] getName]]} {
     continue
   }
-  set centre_x [expr {$sum_x / $sinks}]
-  set centre_y [expr {$sum_y / $sinks}]
   lassign [$driver getLocation] x y
-  set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
-  if {$distance > $reach} {
-    $driver setLocation $centre_x $centre_y
-    $driver setPlacementStatus PLACED
-    puts [format "cts_repair: %s moved %.1f um to the centroid of its %d registers on %s" [$driver getName] \
-      [expr {double($distance) / $dbu}] $sinks [$net getName]]
+  set farthest 0
+  set xs {}
+  set ys {}
+  foreach sink $sinks {
+    lassign $sink sink_x sink_y
+    lappend xs $sink_x
+    lappend ys $sink_y
+    set distance [expr {abs($x - $sink_x) + abs($y - $sink_y)}]
+    if {$distance > $farthest} {
+      set farthest $distance
+    }
+  }
+  if {$farthest > $reach} {
+    set middle_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+    set middle_y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+    # The tree's dummy loads on the net go with the buffer
+    foreach inst [concat [list $driver] $dummies] {
+      $inst setLocation $middle_x $middle_y
+      $inst setPlacementStatus PLACED
+    }
+    puts [format "cts_repair: %s, %.1f um from its farthest of %d registers on %s, moved to (%.1f, %.1f)" \
+      [$driver getName] [expr {double($farthest) / $dbu}] [llength $sinks] [$net getName] \
+      [expr {double($middle_x) / $dbu}] [expr {double($middle_y) / $dbu}]]
   }
 }
 global_connect

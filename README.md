@@ -15,8 +15,12 @@ as a top level (`cwe_top`) that places a hardened lane partition (`cwe_lane`, 8 
 `532716f` (top: the drain of the lane being loaded sets the ingress's pace, lanes earn egress
 credits, and each lane takes a block no sooner than 4,480 cycles after its last). It mends
 streams of literal runs of varied length on which blocks took up to 5,107 cycles in their lane;
-every block of the 104 stream runs of `runs/literal_streams.rst` now stays within 4,633. Both
-levels are to be laid out again at this RTL and signed off. The layout figures below are those
+every block of the 104 stream runs of `runs/literal_streams.rst` now stays within 4,633. The
+lane is laid out again at this RTL with its outline derived anew at 52% (146.988 x 122.850 um,
+commit `0b142ec`) and a CTS repair that moves far leaf buffers to their registers (`7bc458e`):
+LANE_SIGNOFF_SENTENCE The top (635.952 x 307.700 um) is being laid out again on that lane; a trial
+on the first lane views reached global route without overflow, setup +20.1 ps and hold +10.0 ps.
+The layout figures below are those
 of the signed databases at the RTL before this change (commit `4ea53be`): the lane's rebuild
 from `6b6e53b` and the top's third ECO pass (`eco3`) with the scripts of `7c276c2`, both with
 SIGNOFF PASS at that RTL. They are not figures of the current RTL.**
