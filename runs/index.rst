@@ -604,7 +604,7 @@ uncertainty, hold at the worst of SS and FF; a dash means the stage did not meas
    * - lane, leaf buffers moved to their registers (``make lane-final lane-views``)
      - lane
      - ``7bc458e``
-     - final report
+     - sign-off fails clock slew at TT (98.4 ps, 14 pins)
      - +0.086
      - 0
      - +0.009 at FF

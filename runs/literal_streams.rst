@@ -162,7 +162,16 @@ gate (x = 84.1 um), and one leaf net ran 33 um west to packer registers. The CTS
 moves a leaf buffer more than 12 um from the centroid of its registers to that centroid
 (commit ``7bc458e``; four buffers of the packer's tree moved 32 to 41 um). The second pass from
 CTS on: setup +86 ps at SS, hold +21 ps at SS and +9 ps at FF, 47,458 cells, 6.8% SLVT, no
-electrical violator, 0 routing violations (final report, ``final_figures_func.txt``).
+electrical violator, 0 routing violations (final report, ``final_figures_func.txt``). Its
+sign-off (``signoff run signoff/cwe_lane.toml -j 3 --record``) failed the same check: 98.4 ps
+at ``u_emitter.pending[103]/CLK``, 14 pins over. That leaf net carried a dummy load of the tree,
+which the rule took for a sink that is not a register, and most of its registers sat by the
+gate while a few lay 35 um west. From commit ``c8d6363`` the rule judges a leaf by its farthest
+register (20 um), ignores the dummy loads and moves them with the buffer, and puts the buffer
+at the middle of its registers' box; on the CTS database of the second pass it moves three more
+buffers (28.0 to 44.4 um from their farthest registers). The third pass runs from CTS on. All
+other checks of both sign-off runs passed but the locked die area goal, which is listed.
+``runs/cwe_lane_route.png`` shows the lane's first pass at this RTL (``make lane-route-image``).
 
 Top. A trial run of the top at this RTL on the first lane views (``make top-eco`` from
 ``0b142ec``): 22,924 synthesized cells (was 21,927, the arbiter's credits and the lanes'

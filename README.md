@@ -18,8 +18,11 @@ streams of literal runs of varied length on which blocks took up to 5,107 cycles
 every block of the 104 stream runs of `runs/literal_streams.rst` now stays within 4,633. The
 lane is laid out again at this RTL with its outline derived anew at 52% (146.988 x 122.850 um,
 commit `0b142ec`) and a CTS repair that moves far leaf buffers to their registers (`7bc458e`):
-LANE_SIGNOFF_SENTENCE The top (635.952 x 307.700 um) is being laid out again on that lane; a trial
-on the first lane views reached global route without overflow, setup +20.1 ps and hold +10.0 ps.
+its sign-off fails only clock slew at TT (98.4 ps at a packer register of the emitter, 14 of
+6,241 clock pins over 60 ps) and the locked die area goal, and a third pass with a wider leaf rule
+(`c8d6363`) is being built. The top (635.952 x 307.700 um) is being laid out again; a trial on the
+first lane views reached global route without overflow, setup +20.1 ps and hold +10.0 ps, and
+the top's tree restarts (`make top-eco`) once the lane's views change.
 The layout figures below are those
 of the signed databases at the RTL before this change (commit `4ea53be`): the lane's rebuild
 from `6b6e53b` and the top's third ECO pass (`eco3`) with the scripts of `7c276c2`, both with
@@ -56,7 +59,9 @@ Targets and results
 The layout figures are those of the signed databases at the RTL of `4ea53be`, before the
 current RTL: the lane's from its `signoff` run on its rebuild (run from `6b6e53b`), the top's
 from its `signoff` run on the `eco3` database, unless the row names another run. The throughput
-row is of the current RTL. The recorded figures of both are in
+row is of the current RTL. `runs/signoff.csv` holds the top's figures of its `eco3` run and the
+lane's of its sign-off run on the pass of `7bc458e` at the current RTL (setup +86.1 ps, hold
++9.0 ps, 64.2 mW, 44,022 synthesized cells, 18,057.5 um2), which failed clock slew. The recorded figures of both are in
 `runs/signoff.csv`.
 
 | target | specification | measured | run |
