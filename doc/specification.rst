@@ -49,29 +49,28 @@ eight lanes. Both levels synthesize larger:
      - sign-off cell limit
    * - lane, each
      - 26,000
-     - 37,141
+     - 44,022
      - 10
      - 52,000
    * - top, own logic
      - 16,000
-     - 21,301
+     - 22,924
      - none of its own
      - 32,000
    * - all levels, eight lanes
      - about 224,000
-     - 318,429
+     - 375,100
      - 80
      -
 
-The lane's count is that of its synthesis since the assertion change of commit ``9f4946e``,
-the last change to its RTL (``make lane-synth``, also in the lane's sign-off record), and the
-top's that of its synthesis in the current flow (``make top-synth``), since the egress port's
-change of commit ``4931010``. Both are standard cells
-without the macros. The engine is therefore 42% over the plan, the lane 43% and the top 33%. The
-lane stays 14,859 cells (29%) and the top 10,699 (33%) below the cell limits that sign-off holds
-them to.
+The lane's count is that of its synthesis since the 32-entry sequence FIFO of commit
+``fcf5ab9``, the last change to its RTL (``make lane-synth``, also in the lane's sign-off record),
+and the top's that of its synthesis in the current flow (``make top-synth``), since the egress
+credits and lane period of commit ``532716f``. Both are standard cells without the macros. The
+engine is therefore 67% over the plan, the lane 69% and the top 43%. The lane stays 7,978 cells
+(15%) and the top 9,076 (28%) below the cell limits that sign-off holds them to.
 
-Six lanes would come nearest the plan with about 244,200 cells (seven about 281,300), but we
+Six lanes would come nearest the plan with about 287,100 cells (seven about 331,100), but we
 keep eight. Only eight give the 80 macros, two rows of four are the only arrangement of
 identical lanes that gives a 2:1 outline with channels of at most 12 um, and at the
 4,700-cycle bound eight lanes move 5.9 GB/s where six move 4.4 GB/s.
@@ -88,62 +87,63 @@ Most of a lane's cells are in its emitter and its hash front:
      - share
    * - ``u_emitter``
      - sequence FIFO, LZ4 bytes, literal reads, 16-byte packer
-     - 1,399
-     - 12,147
-     - 31%
+     - 2,630
+     - 18,819
+     - 41%
    * - ``u_front``
      - current-data buffer, hash, bucket tables, bypass (S0 to S2)
      - 1,297
-     - 8,837
-     - 23%
+     - 8,959
+     - 20%
    * - ``u_history``
      - read arbiter and bank muxes of both copies
      - 423
-     - 6,431
-     - 17%
+     - 6,423
+     - 14%
    * - ``u_compare``
      - alignment and compare (S4 and S5)
      - 921
-     - 4,018
-     - 10%
+     - 3,996
+     - 9%
    * - ``u_extend``
      - match extension
      - 351
-     - 3,901
-     - 10%
+     - 3,940
+     - 9%
    * - ``u_output``
      - output port registers and skid entry
      - 336
      - 1,415
-     - 4%
+     - 3%
    * - ``u_select``
      - match select (S6)
      - 78
-     - 1,403
-     - 4%
+     - 1,418
+     - 3%
    * - ``u_load``
      - input port registers and history load
-     - 180
-     - 415
+     - 179
+     - 502
      - 1%
    * - ``u_control``
      - phases, reset register, table clear
-     - 16
-     - 94
+     - 18
+     - 180
      - under 1%
    * - lane
      -
-     - 5,009
-     - 38,664
+     - 6,241
+     - 45,657
      - 100%
 
 The flops are counted by register name in the lane's synthesized netlist, where 8 of them
 carry no unit's name. That netlist is flat, and most of its logic cells have lost their unit's
 name, so the cells by unit come from a second synthesis of the same design with every module
 kept (the lane's ORFS synthesis with ``SYNTH_HIERARCHICAL=1`` and
-``SYNTH_MINIMUM_KEEP_SIZE=0``). Without optimization across the unit boundaries it gives 38,664
-cells and 5,085 flops, 4% and 1.5% more than the flat netlist, so its shares are closer to the
-real split than its counts.
+``SYNTH_MINIMUM_KEEP_SIZE=0``, at the RTL of ``fcf5ab9``). Without optimization across the unit
+boundaries it gives 45,657 cells and 6,317 flops, 4% and 1.2% more than the flat netlist, so its
+shares are closer to the real split than its counts. The 24 entries that commit ``fcf5ab9`` added to
+the emitter's sequence FIFO brought 1,231 of its flops.
 
 Compression
 -----------
