@@ -612,6 +612,17 @@ uncertainty, hold at the worst of SS and FF; a dash means the stage did not meas
      - 0
      - 18,057.5
      - ``literal_streams.rst``
+   * - lane, leaf buffers judged by their farthest register (``make lane-final lane-views``)
+     - lane
+     - ``c8d6363``
+     - sign-off: 27 checks pass, only the listed die area goal open; clock slew 18.1 ps at TT
+     - +0.086
+     - 0
+     - +0.010 at FF
+     - -
+     - 0
+     - 18,057.5
+     - ``literal_streams.rst``
    * - top trial on the first lane views (``make top-eco``, stopped in detailed routing)
      - top
      - ``0b142ec``

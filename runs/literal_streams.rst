@@ -169,9 +169,21 @@ which the rule took for a sink that is not a register, and most of its registers
 gate while a few lay 35 um west. From commit ``c8d6363`` the rule judges a leaf by its farthest
 register (20 um), ignores the dummy loads and moves them with the buffer, and puts the buffer
 at the middle of its registers' box; on the CTS database of the second pass it moves three more
-buffers (28.0 to 44.4 um from their farthest registers). The third pass runs from CTS on. All
-other checks of both sign-off runs passed but the locked die area goal, which is listed.
-``runs/cwe_lane_route.png`` shows the lane's first pass at this RTL (``make lane-route-image``).
+buffers (28.0 to 44.4 um from their farthest registers). All other checks of both sign-off runs
+passed but the locked die area goal, which is listed.
+
+The third pass (``make lane-final lane-views LANE_NUM_CORES=8`` from ``c8d6363``, from CTS on)
+moved seven leaf buffers of the packer's gated tree, 28.0 to 46.6 um from their farthest
+registers, to the middle of their registers, and ten macro clock buffers as before. Final
+report: setup +86 ps at SS, hold +18 ps at SS and +10 ps at FF, 47,448 cells, 6.8% SLVT, no
+electrical violator, 0 routing violations. Its sign-off (``signoff run signoff/cwe_lane.toml -j 3
+--record``, on the tree of the commit that lands this record) gives SIGNOFF OPEN with 27 checks passed and only the
+listed die area goal open (18,057 um2 against the locked 16,201): clock slew 18.1 ps at TT (was
+98.4), port registers at most 18.7 ps off their mean at TT, setup +86.2 ps at SS
+(``u_front.position[4]`` to ``u_front.s1_bytes[155]``), hold +18.0 ps at SS and +10.1 ps at FF,
+IR drop 0.72% VDD and 0.76% VSS, 64.19 mW at TT on the workload, drc, lvs, routing, gatesim, rtl,
+equiv, coverage and mutants passing. Its figures are the lane's rows of ``runs/signoff.csv``.
+``runs/cwe_lane_route.png`` shows this pass (``make lane-route-image``).
 
 Top. A trial run of the top at this RTL on the first lane views (``make top-eco`` from
 ``0b142ec``): 22,924 synthesized cells (was 21,927, the arbiter's credits and the lanes'

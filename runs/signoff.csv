@@ -1,17 +1,17 @@
 name,figure,value
 cwe_lane,bench_cycles_per_block,4369
-cwe_lane,cell_area_um2,6026.41
+cwe_lane,cell_area_um2,6025.46
 cwe_lane,core_area_um2,17479.3
 cwe_lane,die_area_um2,18057.5
 cwe_lane,excepted_endpoints,0
 cwe_lane,exceptions,2
-cwe_lane,hold_slack_ns,0.009018
+cwe_lane,hold_slack_ns,0.010135
 cwe_lane,period_ns,1.176
-cwe_lane,power_mw,64.1956
-cwe_lane,setup_slack_ns,0.086051
+cwe_lane,power_mw,64.19
+cwe_lane,setup_slack_ns,0.086162
 cwe_lane,synth_cells,44022
 cwe_lane,timed_endpoints,27096
-cwe_lane,wire_length_um,316729
+cwe_lane,wire_length_um,316850
 cwe_top,bench_cycles_per_block,4396
 cwe_top,cell_area_um2,5580.41
 cwe_top,core_area_um2,176218
