@@ -195,6 +195,32 @@ proc lane_insertion {} {
   return [mean_of $found]
 }
 
+# The end of a balance's incremental global route: the clock rule goes on the new clock nets
+# (clock_ndr.tcl), the new cells are legalized, and the changed nets are routed. The incremental
+# route reroutes only those nets, around the others. After the tap balance at global route, on
+# the build at the RTL of 532716f, it left one or two tracks of overflow in six routing cells of
+# the spine's middle, where the eight lanes' queue registers, their clock gates and their trees
+# meet, and stopped the stage (GRT-0116). The stage's first route, which routes every net, had
+# cleared the same region in its extra iterations, so when the incremental route leaves any
+# overflow, every net is routed again in the same way; overflow left after that stops the stage.
+proc route_clock_changes {stage} {
+  source $::env(TOP_FLOW_DIR)/clock_ndr.tcl
+  detailed_placement
+  set report $::env(REPORTS_DIR)/congestion_balance.rpt
+  file delete -force $report
+  global_route -end_incremental -allow_congestion -congestion_report_file $report
+  set congested 0
+  if {[file exists $report]} {
+    set stream [open $report]
+    set congested [expr {[string first "violation type" [read $stream]] >= 0}]
+    close $stream
+  }
+  if {$congested} {
+    utl::report "route_clock_changes: $stage, the incremental global route left overflow ([file tail $report]), every net is routed again"
+    global_route {*}$::env(GLOBAL_ROUTE_ARGS) -congestion_report_file $::env(REPORTS_DIR)/congestion_balance_full.rpt
+  }
+}
+
 # Ring tree
 # In shift both trees run on scan_clk, and the core tree waits for the lanes' and clock gates'
 # insertion delay, so the ring registers would clock several hundred ps ahead of the core
@@ -247,9 +273,7 @@ proc ring_balance {stage} {
     }
   }
   if {$routed} {
-    source $::env(TOP_FLOW_DIR)/clock_ndr.tcl
-    detailed_placement
-    global_route -end_incremental
+    route_clock_changes "$stage, ring balance"
   }
   set ring_mean [mean_of [dict values [dict get [slow_latencies] ring_clk]]]
   utl::report [format "ring_balance: %s, %d buffers ahead of the ring tree, ring now %.1f ps" $stage $chain $ring_mean]

@@ -51,9 +51,7 @@ proc port_balance {stage} {
       }
     }
     if {$routed} {
-      source $::env(TOP_FLOW_DIR)/clock_ndr.tcl
-      detailed_placement
-      global_route -end_incremental
+      route_clock_changes "$stage, port balance"
     }
     utl::report [format "port_balance: %s, round %d, mean %.1f ps, worst port register %.1f ps off, %d early moved, %d late left" \
       $stage $round $mean $worst [llength $early] $late]

@@ -127,8 +127,6 @@ proc tap_balance {stage mode} {
     }
   }
   if {$routed} {
-    source $::env(TOP_FLOW_DIR)/clock_ndr.tcl
-    detailed_placement
-    global_route -end_incremental
+    route_clock_changes "$stage, tap balance"
   }
 }
