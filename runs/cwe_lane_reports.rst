@@ -1,6 +1,20 @@
 cwe_lane, hand-off reports
 ==========================
 
+At the RTL of ``fcf5ab9``
+------------------------
+
+``make handoff-lane reports-lane HANDOFF_THREADS=2`` at commit ``d27f0b5`` (with the lane's power
+in the top's drop analysis set to its new sign-off figure, 64.19 mW) on the lane's third pass at
+this RTL (``make lane-final lane-views LANE_NUM_CORES=8`` from ``c8d6363``, the database of its
+``signoff run signoff/cwe_lane.toml -j 3 --record``). Worst slack (ps): func setup 86.2 / 400.0 /
+483.8 and hold 18.0 / 13.5 / 10.1 at SS / TT / FF; shift setup 4575.0 / 4694.8 / 4757.7 and hold
+35.4 / 21.4 / 11.8. Rising clock insertion at SS is 194.9 to 278.3 ps, the late end at
+``u_front.u_way0.u_macro`` rclk. The static drop estimate at TT reads 5.06 mV (0.72%) on VDD at
+``u_front.u_way1.u_macro`` and 5.34 mV (0.76%) on VSS, within the 1.0% limit. The abstract and
+the three Liberty views pass the hand-off's own checks. The pictures ``cwe_lane_ir_VDD.png`` and
+``cwe_lane_ir_VSS.png`` are these reports'.
+
 At the literal-run RTL
 ---------------------
 

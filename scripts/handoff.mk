@@ -14,7 +14,7 @@ LANE_MACRO_LIBS := $(PLATFORM_COPY)/lib/NLDM/fakeram7_128x64.lib $(PLATFORM_COPY
 
 # The lane's power at TT in the top's drop analysis: its own sign-off run on the lane testbench's
 # workload, as in the top's IR record
-HANDOFF_LANE_POWER_MW ?= 61.51
+HANDOFF_LANE_POWER_MW ?= 64.19
 
 # Each session runs through the flow's run target, which gives it the platform's library lists of
 # every corner, with the level's configuration and its log in the work folder
