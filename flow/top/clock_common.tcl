@@ -203,21 +203,29 @@ proc lane_insertion {} {
 # meet, and stopped the stage (GRT-0116). The stage's first route, which routes every net, had
 # cleared the same region in its extra iterations, so when the incremental route leaves any
 # overflow, every net is routed again in the same way; overflow left after that stops the stage.
+# The router writes its congestion report only when overflow is left, and an incremental route
+# writes it under the name that the last full route was given (the stage's congestion.rpt, or
+# this procedure's own), whatever name it is given itself, so both are cleared before and read
+# after.
 proc route_clock_changes {stage} {
+  set reports [list $::env(REPORTS_DIR)/congestion.rpt $::env(REPORTS_DIR)/congestion_balance_full.rpt]
   source $::env(TOP_FLOW_DIR)/clock_ndr.tcl
   detailed_placement
-  set report $::env(REPORTS_DIR)/congestion_balance.rpt
-  file delete -force $report
-  global_route -end_incremental -allow_congestion -congestion_report_file $report
-  set congested 0
-  if {[file exists $report]} {
-    set stream [open $report]
-    set congested [expr {[string first "violation type" [read $stream]] >= 0}]
-    close $stream
+  file delete -force {*}$reports
+  global_route -end_incremental -allow_congestion
+  set congested {}
+  foreach report $reports {
+    if {[file exists $report]} {
+      set stream [open $report]
+      if {[string first "violation type" [read $stream]] >= 0} {
+        lappend congested [file tail $report]
+      }
+      close $stream
+    }
   }
-  if {$congested} {
-    utl::report "route_clock_changes: $stage, the incremental global route left overflow ([file tail $report]), every net is routed again"
-    global_route {*}$::env(GLOBAL_ROUTE_ARGS) -congestion_report_file $::env(REPORTS_DIR)/congestion_balance_full.rpt
+  if {[llength $congested]} {
+    utl::report "route_clock_changes: $stage, the incremental global route left overflow ([join $congested]), every net is routed again"
+    global_route {*}$::env(GLOBAL_ROUTE_ARGS) -congestion_report_file [lindex $reports 1]
   }
 }
 
