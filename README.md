@@ -15,26 +15,24 @@ as a top level (`cwe_top`) that places a hardened lane partition (`cwe_lane`, 8 
 `532716f` (top: the drain of the lane being loaded sets the ingress's pace, lanes earn egress
 credits, and each lane takes a block no sooner than 4,480 cycles after its last). It mends
 streams of literal runs of varied length on which blocks took up to 5,107 cycles in their lane;
-every block of the 104 stream runs of `runs/literal_streams.rst` now stays within 4,633. The
-lane is laid out again at this RTL with its outline derived anew at 52% (146.988 x 122.850 um,
-commit `0b142ec`) and a CTS repair that moves far leaf buffers to their registers (`7bc458e`):
-its sign-off fails only clock slew at TT (98.4 ps at a packer register of the emitter, 14 of
-6,241 clock pins over 60 ps) and the locked die area goal, and a third pass with a wider leaf rule
-(`c8d6363`) is being built. The top (635.952 x 307.700 um) is being laid out again; a trial on the
-first lane views reached global route without overflow, setup +20.1 ps and hold +10.0 ps, and
-the top's tree restarts (`make top-eco`) once the lane's views change.
-The layout figures below are those
-of the signed databases at the RTL before this change (commit `4ea53be`): the lane's rebuild
-from `6b6e53b` and the top's third ECO pass (`eco3`) with the scripts of `7c276c2`, both with
-SIGNOFF PASS at that RTL. They are not figures of the current RTL.**
+every block of the 104 stream runs of `runs/literal_streams.rst` now stays within 4,633.
+The lane is laid out and signed off at this RTL: its third pass (`make lane-final lane-views`
+from `c8d6363`, outline derived anew at 52%, 146.988 x 122.850 um) gives SIGNOFF OPEN with 27
+checks passed and one open, the locked die area goal, which states the outline before the FIFO
+and so misstates the requirement's 52% start at this RTL (listed in `signoff/pending`). The top
+(635.952 x 307.700 um) is being laid out again on that lane's views; until it is, the top's
+figures below are those of its signed database at the RTL before this change (commit
+`4ea53be`, the third ECO pass `eco3` with the scripts of `7c276c2`, SIGNOFF PASS at that RTL),
+and are not figures of the current RTL.**
 
-- Lane at `4ea53be` (139.212 x 116.370 um): SIGNOFF PASS, 28 checks; setup +165.8 ps at SS, hold
-  +10.2 ps at FF, IR 0.91% VDD, 61.5 mW, 7.4% SLVT (`runs/literal_runs.rst`, Layout).
+- Lane at the current RTL (third pass, `c8d6363`): 27 of 28 checks pass, die area goal open
+  (listed); setup +86.2 ps at SS, hold +10.1 ps at FF, clock slew 18.1 ps at TT, IR 0.72% VDD,
+  64.19 mW, 6.8% SLVT (`runs/literal_streams.rst`, Layout at this RTL); its hand-off views and
+  reports are rebuilt (`runs/cwe_lane_reports.rst`).
 - Top at `4ea53be`: SIGNOFF PASS, 29 checks, on the third ECO pass's database (`eco3`);
   `make check-flat-timing`, top floorplan, scan, SLVT and memory pass (`runs/literal_runs.rst`,
-  Second pass, Third pass).
-- The hand-off views and reports come from these databases (`runs/cwe_top_reports.rst`,
-  `runs/cwe_lane_reports.rst`).
+  Second pass, Third pass). Its hand-off views and reports are of that database
+  (`runs/cwe_top_reports.rst`).
 
 RTL freeze: the RTL is frozen at commit `3871b35`. From there on an RTL change needs a reason from
 a report, a review or a failing test, given in its commit. Since then the lane's assertions
@@ -56,34 +54,32 @@ literal-run streams of varied length took lanes up to 5,107 cycles a block
 Targets and results
 -------------------
 
-The layout figures are those of the signed databases at the RTL of `4ea53be`, before the
-current RTL: the lane's from its `signoff` run on its rebuild (run from `6b6e53b`), the top's
-from its `signoff` run on the `eco3` database, unless the row names another run. The throughput
-row is of the current RTL. `runs/signoff.csv` holds the top's figures of its `eco3` run and the
-lane's of its sign-off run on the pass of `7bc458e` at the current RTL (setup +86.1 ps, hold
-+9.0 ps, 64.2 mW, 44,022 synthesized cells, 18,057.5 um2), which failed clock slew. The recorded figures of both are in
-`runs/signoff.csv`.
+Lane figures are of the current RTL: its `signoff` run on the third pass (`c8d6363`), whose
+figures are the lane's rows of `runs/signoff.csv`. Top layout figures are of the signed top at the
+RTL of `4ea53be`, before the current RTL (its `signoff` run on the `eco3` database, the top's rows
+of `runs/signoff.csv`), unless the row names another run; each row says which. The throughput,
+cells and mutant rows are of the current RTL.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 850 MHz at SS, 5% OCV, 35/8 ps uncertainty | lane: setup +165.8 ps at SS, hold +10.2 ps at FF; top: setup +20.4 ps at SS (`u_core_reset_sync.reset_out_n` to `u_egress.u_port.read_pointer[0][0]`), hold +15.0 ps at SS and +9.3 ps at FF | `signoff` slack check, both levels |
-| flat timing | both levels flat, SS and FF, both modes | func setup +20.4 ps, func hold +15.0 ps at SS and +6.9 ps at FF, shift hold +30.7 / +8.1 ps | `make check-flat-timing` on the `eco3` database (`runs/literal_runs.rst`) |
-| clock insertion, port skew | 600 ps at SS, allowed to rise by 50; port registers within 5% of the period of the mean | mean at the port registers 660.5 ps at SS (10.5 ps over), 512.2 ps at TT, 428.3 ps at FF; worst port register 50.0 ps (SS), 53.3 ps (TT), 56.5 ps (FF) off it; clock slew 48.6 ps at TT (at most 60) | `signoff` clocks check |
-| slew, capacitance | 320 ps, no capacitance miss | no pin over at any corner (worst 268.3 ps at SS, at `_27222_/C`); no capacitance miss (worst 16.4 fF of 23.0) | `signoff` electrical check |
-| hold repair | (cell count) | 1,177 hold cells after the tree, 261 more at global route; in the ECO's second and third passes 15 delay cells on pins and 14 hold buffers | `runs/literal_runs.rst` |
-| I/O budgets | 470 ps ingress and egress, 5 ns ring | met in both modes; the worst output path, `egress_valid`, has +106.4 ps at SS | `signoff` slack check, `make reports-top` |
-| routing, DRC, LVS | zero violations, clean | both levels: drc, lvs and routing pass; top wire 645,199 um | `signoff` |
+| core clock | 850 MHz at SS, 5% OCV, 35/8 ps uncertainty | lane (current RTL): setup +86.2 ps at SS (`u_front.position[4]` to `u_front.s1_bytes[155]`), hold +18.0 ps at SS and +10.1 ps at FF; top (`4ea53be`): setup +20.4 ps at SS (`u_core_reset_sync.reset_out_n` to `u_egress.u_port.read_pointer[0][0]`), hold +15.0 ps at SS and +9.3 ps at FF | `signoff` slack check, both levels |
+| flat timing | both levels flat, SS and FF, both modes | at `4ea53be`: func setup +20.4 ps, func hold +15.0 ps at SS and +6.9 ps at FF, shift hold +30.7 / +8.1 ps; not yet run at the current RTL | `make check-flat-timing` on the `eco3` database (`runs/literal_runs.rst`) |
+| clock insertion, port skew | 600 ps at SS, allowed to rise by 50; port registers within 5% of the period of the mean | top (`4ea53be`): mean at the port registers 660.5 ps at SS (10.5 ps over), 512.2 ps at TT, 428.3 ps at FF; worst port register 50.0 ps (SS), 53.3 ps (TT), 56.5 ps (FF) off it; clock slew 48.6 ps at TT (at most 60); lane (current RTL): clock slew 18.1 ps at TT, port registers at most 18.7 ps off their mean | `signoff` clocks check |
+| slew, capacitance | 320 ps, no capacitance miss | lane (current RTL): no pin over (worst 276.1 ps at SS), no capacitance miss (worst 16.4 fF of 23.0); top (`4ea53be`): no pin over at any corner (worst 268.3 ps at SS, at `_27222_/C`), no capacitance miss (worst 16.4 fF of 23.0) | `signoff` electrical check |
+| hold repair | (cell count) | top (`4ea53be`): 1,177 hold cells after the tree, 261 more at global route; in the ECO's second and third passes 15 delay cells on pins and 14 hold buffers | `runs/literal_runs.rst` |
+| I/O budgets | 470 ps ingress and egress, 5 ns ring | top (`4ea53be`): met in both modes; the worst output path, `egress_valid`, has +106.4 ps at SS | `signoff` slack check, `make reports-top` |
+| routing, DRC, LVS | zero violations, clean | lane (current RTL): drc, lvs and routing pass, wire 316,850 um; top (`4ea53be`): drc, lvs and routing pass, wire 645,199 um | `signoff` |
 | throughput | at most 4,700 cycles per block | 4,480 cycles per block on the workload, random, dictionary, alternating and literal-run sets, 4,537 on stream a; longest time of one block in its lane over 104 literal-run stream runs 4,633 | top testbench and `make check-egress-workloads` at `532716f`, `runs/literal_streams.rst` |
 | hash to compare | at most 6 cycles | 5 for every position | `make check-latency` |
-| SLVT share | at most 28% per level | lane 7.4%; top 8.2% | `make check-slvt` on the signed databases |
-| lane outline | about 1:1.2, 52% start | 139.212 x 116.370 um (1.2 wide to 1 high), 52.16% start | `make check-lane-floorplan` |
-| top outline | about 2:1, channels at most 12 um | 604.848 x 294.740 um (2.05:1), channels 11.988 um | `make check-top-floorplan` |
+| SLVT share | at most 28% per level | lane 6.8% (current RTL); top 8.2% (`4ea53be`) | `make check-slvt` on the final databases |
+| lane outline | about 1:1.2, 52% start | 146.988 x 122.850 um (1.2 wide to 1 high), 52.09% start, at the current RTL | `make check-lane-floorplan` on the third pass |
+| top outline | about 2:1, channels at most 12 um | 635.952 x 307.700 um (2.07:1), channels 11.988 um, at the current RTL | `make check-top-floorplan` on the placed top of this RTL |
 | memory | no `fakeram_256x64` | none at either level | `make check-memory` |
-| cells | about 224,000 and 80 macros | 319,383 synthesized (8 x 37,182 + 21,927) and 80 macros, a corrected estimate with its reason in the specification (Levels, Size) | `signoff` size check, `runs/sizing.rst` |
-| scan | full scan, every chain flushed | lane 2 chains of 2,505 and 2,506 flops (7,550 shift cycles); top 16 chains of 46,492 flops (8,750 shift cycles), flushed on `eco3` | `make check-scan` |
-| IR drop | 1.0% lane, 2.0% top | lane 0.91% VDD, 0.80% VSS; top 1.83% VDD, 1.71% VSS (390 bump points a rail, worst inside lanes 7 and 4) | `signoff` ir check |
-| power | activity of the workload | lane 61.5 mW, top 507.7 mW with its lanes, at TT | `signoff` power check |
-| RTL comparison | every register paired and equal | top: `rtl` (7 of 7) and `equiv` (6 of 6) pass | `signoff` |
+| cells | about 224,000 and 80 macros | 375,100 synthesized at the current RTL (8 x 44,022 + 22,924) and 80 macros, a corrected estimate with its reason in the specification (Levels, Size) | `signoff` size check (lane), `make top-synth`, `runs/sizing.rst` |
+| scan | full scan, every chain flushed | lane (current RTL): 2 chains of 3,120 and 3,121 flops (9,395 shift cycles); top (`4ea53be`): 16 chains of 46,492 flops (8,750 shift cycles), flushed on `eco3` | `make check-scan` |
+| IR drop | 1.0% lane, 2.0% top | lane (current RTL): 0.72% VDD, 0.76% VSS; top (`4ea53be`): 1.83% VDD, 1.71% VSS (390 bump points a rail, worst inside lanes 7 and 4) | `signoff` ir check |
+| power | activity of the workload | lane 64.19 mW (current RTL), top 507.7 mW with its lanes (`4ea53be`), at TT | `signoff` power check |
+| RTL comparison | every register paired and equal | lane (current RTL): `rtl` (6 of 6) and `equiv` (6 of 6) pass; top (`4ea53be`): `rtl` (7 of 7) and `equiv` (6 of 6) pass | `signoff` |
 | mutants, coverage | 26/30 and 14/20 caught, 90% lines and branches | lane 28/30, 16/20, 99.7%/99.7%; top 30/30, 18/20, 99.8%/99.5% | `runs/mutants.rst`, `signoff` coverage and mutants checks |
 
 What is closed and what is open
@@ -100,14 +96,19 @@ bump pattern (`signoff/bumps.py`, `make check-bumps`), and the project's own che
 fail on a bad input (`make check-faults`). At the RTL of `4ea53be`: both levels from RTL to GDS
 with SIGNOFF PASS (lane on its rebuild, top on `eco3`), flat timing across both levels, and the
 hand-off views and reports by make. At the current RTL: `signoff run --only
-lock,design,bench,coverage,mutants` at both levels (`runs/mutants.rst`).
+lock,design,bench,coverage,mutants` at both levels (`runs/mutants.rst`); the lane from RTL to GDS
+with every check of its `signoff` run passing but the listed die area goal, its floorplan, scan,
+SLVT and memory checks, and its hand-off views and reports.
 
 Open:
 
-- Both levels laid out again at the current RTL, signed off, with flat timing, the project's
-  checks and the hand-off views on the new databases, and the figures above replaced by theirs.
-  Until then the layout and netlist checks of `signoff` that compare with the RTL or simulate
-  the netlist do not hold at the current RTL; they are listed in `signoff/pending`.
+- The top laid out again at the current RTL on the lane's third pass, signed off, with flat
+  timing, the project's checks and the hand-off views on the new database, and the top's figures
+  above replaced by theirs. Until then the top's layout and netlist checks of `signoff` do not
+  hold at the current RTL; they are listed in `signoff/pending`.
+- The lane's locked die area goal (16,201 um2) states the outline before the 32-entry FIFO; the
+  requirement's 52% start at the current RTL needs 18,057.5 um2, so the goal stays open and is
+  listed in `signoff/pending`.
 - The mean clock insertion at the port registers, 660.5 ps at SS on `eco3`, is 10.5 ps over
   the specification's 650 ps. Column 2's clock tap came out about 100 ps after the others at
   global route, and the tap balance lifts every tap to the latest (`runs/literal_runs.rst`).
@@ -135,7 +136,11 @@ are the ones that stand (`runs/cwe_top_reports.rst`). On the signed top of `4ea5
 ECO pass's own detailed route ended with 3,512 markers that a fresh run of the router's checker
 does not find; the port registers' skew at FF is 56.5 ps of 58.8; hold at FF has 9.3 ps in hand
 at the top and 6.9 ps flat; setup at SS 20.4 ps. The ECO passes' scripts were written for that
-layout and have not run on a layout of the current RTL.
+layout and have not run on a layout of the current RTL. The top's spine is crowded in its middle,
+where the eight lanes' queue registers and their clock trees meet: on the layout of the current
+RTL the global route cleared it only in its extra iterations, and the tap balance's incremental
+route left overflow there, so the flow routes every net again when a balance's incremental route
+leaves overflow (`flow/top/clock_common.tcl`).
 
 Building and testing
 --------------------
