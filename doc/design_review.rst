@@ -134,7 +134,7 @@ are those of ``cwe_lane_tb`` and top runs those of ``cwe_top_tb``, selected by
      - top ``workload``, the alternating, literal-run and stream a and b phases of
        ``arbiter``, lane ``overlap``, and ``make check-egress-workloads``
        (eight sets each of the one-in-two and one-in-four streams with eight and six lanes,
-       of stream a with eight and six lanes and of stream b with eight)
+       of stream a with eight, seven and six lanes and of stream b with eight and seven)
 
 Clocking change
 ---------------

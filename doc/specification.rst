@@ -370,9 +370,9 @@ loads seldom wait for the port and drains seldom meet. A lane whose block took l
 
 The longest time of a block in its lane over the project's literal-run streams (make
 check-egress-workloads: eight sets each of the one-in-two and one-in-four streams with eight
-and six lanes, and of the 80-block streams a with eight and six lanes and b with eight) is
-4,633 cycles, and over 16 further sets each of stream a with eight and six lanes and of
-stream b with eight lanes 4,619 (see the run record of the literal-run streams).
+and six lanes, and of the 80-block streams a with eight, seven and six lanes and b with eight
+and seven) is 4,633 cycles, and over 16 further sets each of stream a with eight and six lanes
+and of stream b with eight lanes 4,619 (see the run record of the literal-run streams).
 
 The bound is not kept for any data whatever. One lane's long literal run leaves only when
 its match closes, and the egress sends one beat a cycle. Data whose runs close in most

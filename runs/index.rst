@@ -579,7 +579,7 @@ uncertainty, hold at the worst of SS and FF; a dash means the stage did not meas
      - 0 (drc, lvs and routing pass), 645,199 um
      - 5,580.4 (30,546 top cells)
      - ``literal_runs.rst``
-   * - literal-run streams of varied length (``make check-egress-workloads``, 56 runs, and 48 further sets)
+   * - literal-run streams of varied length (``make check-egress-workloads``, 56 runs, and 48 further sets; 32 runs with seven lanes)
      - top
      - ``532716f``
      - RTL: every block within 4,633 cycles in its lane (before: 5,107)

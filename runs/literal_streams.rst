@@ -120,6 +120,12 @@ and its checks:
      - 0
      - 4,480
 
+With seven lanes (the same script with ``WORKLOAD_RUNS="a:7 b:7 p2:7 p4:7"``, sets 1 to 8, on
+the tree of ``5eca211``, whose RTL is that of ``532716f``), every run passed: stream a's longest
+block in its lane 4,590 cycles (bench figure 4,480 to 4,515), stream b's 4,547 (4,480 to
+4,503), and the one-in-two and one-in-four streams 4,480. ``make check-egress-workloads`` now
+also runs streams a and b with seven lanes (72 runs).
+
 Every run passed the bench. On sets 1 to 8 of streams a and b with eight lanes the trace
 monitor gave, as the largest of any block: a load of 466 cycles, a front stall of 187
 cycles, and 267 cycles from a drain's start to the lane's next load. The top bench's

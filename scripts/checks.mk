@@ -85,7 +85,7 @@ check-latency-bad:
 
 # Lane time per block on literal-run streams, eight seeds each: one random block in two or in
 # four between blocks of three 1,000-literal runs, with eight and six lanes, and the 80-block
-# streams a (eight and six lanes) and b (eight lanes)
+# streams a (eight, seven and six lanes) and b (eight and seven lanes)
 check-egress-workloads:
 	WORK_DIR=$(CHECK_BUILD)/egress_workloads scripts/egress_workloads.sh
 

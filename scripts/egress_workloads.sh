@@ -8,7 +8,7 @@ rtl=$(cd "${RTL_DIR:-$root/rtl}" && pwd) || { echo "egress_workloads: FAIL no RT
 work=${WORK_DIR:-$root/build/scripts/egress_workloads}
 # Each run is a pattern at a lane count: one random block in 2 or 4 between blocks of three
 # 1,000-literal runs (p2, p4), or the 80-block literal-run streams a and b
-runs=${WORKLOAD_RUNS:-p2:8 p4:8 p2:6 p4:6 a:8 a:6 b:8}
+runs=${WORKLOAD_RUNS:-p2:8 p4:8 p2:6 p4:6 a:8 a:7 a:6 b:8 b:7}
 seeds=${WORKLOAD_SEEDS:-1 2 3 4 5 6 7 8}
 parallel=${WORKLOAD_JOBS:-4}
 lane_counts=$(for run in $runs; do echo "${run#*:}"; done | sort -ru | tr '\n' ' ')

@@ -90,7 +90,7 @@ clocking plan, the reference model, the RTL of both levels, both self-checking t
 their runs (the top's `framing` run checks blocks whose framing disagrees with `ingress_first`,
 and its `arbiter` run takes streams a and b of literal runs of varied length), coverage and
 mutants in CI, the constraints of both modes, the mend of the literal-run streams with its
-tests (`make check-egress-workloads`, 56 runs, which `make check-egress-workloads-bad` runs on
+tests (`make check-egress-workloads`, 72 runs with 6, 7 and 8 lanes, which `make check-egress-workloads-bad` runs on
 the RTL before each of the two mends, where they fail), the supply bump list generated from the
 bump pattern (`signoff/bumps.py`, `make check-bumps`), and the project's own checks, which each
 fail on a bad input (`make check-faults`). At the RTL of `4ea53be`: both levels from RTL to GDS
