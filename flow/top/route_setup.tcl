@@ -53,8 +53,9 @@ foreach channel [expr {$unrouted ? [dict get $geometry channels] : {}}] {
   }
 }
 
-# Repair after global routing: with TOP_CLOCK_TRUNK the taps and the ring tree are brought level
-# again on the global route's parasitics (tap_balance.tcl, ring_balance), with TOP_PORT_BALANCE the
+# Repair after global routing: with TOP_CLOCK_TRUNK the ring tree is brought level again on the
+# global route's parasitics (ring_balance) and the taps, balanced before the route (below), are
+# reported, with TOP_PORT_BALANCE the
 # port registers are brought to the mean arrival again (port_balance.tcl), and the constraints, whose
 # port budgets follow the mean, are read again. Then setup, and then hold, which stops at
 # TOP_HOLD_BUFFER_PERCENT more cells as after the tree (cts_repair.tcl), so that a runaway hold
@@ -69,7 +70,7 @@ if {[info commands ::repair_timing_helper_stock] eq ""} {
     if {$::env(TOP_CLOCK_TRUNK)} {
       source $::env(TOP_FLOW_DIR)/tap_balance.tcl
       set ::clock_parasitics global_routing
-      tap_balance "at global route" all
+      tap_report "at global route"
       ring_balance "at global route"
     }
     if {$::env(TOP_PORT_BALANCE)} {
@@ -91,4 +92,57 @@ if {[info commands ::repair_timing_helper_stock] eq ""} {
       utl::warn FLW 2 "route_setup: hold repair stopped: $message"
     }
   }
+}
+
+# Tap balance before the stage's route. At global route the trunk's wires move the taps apart by
+# up to about 45 ps, so the taps are measured on a first route of every net and get their delay
+# chains (tap_balance.tcl, at the 22 ps a stage that the balance after global routing counts)
+# before the stage's own route, which then routes the chains' nets with every other net. The
+# balance used to come after that route, with an incremental route of the taps' load nets: those
+# are the trunk's long branches, and routed around every other net they left one or two tracks of
+# overflow in six routing cells of the spine's middle (GRT-0116, build at the RTL of 532716f),
+# and a route of every net after the repair of the stage's first route still left two crossing
+# nets over lane 0 with a track of overflow each. Only on a database without routes (not the
+# ECO's).
+proc tap_balance_before_route {} {
+  source $::env(TOP_FLOW_DIR)/tap_balance.tcl
+  global_route {*}$::env(GLOBAL_ROUTE_ARGS) -allow_congestion \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_tap_balance.rpt
+  set ::clock_parasitics global_routing
+  set block [ord::get_db_block]
+  set arrivals [tap_arrivals [lane_insertion]]
+  set everything {}
+  set latest -1e9
+  dict for {tap values} $arrivals {
+    lappend everything {*}$values
+    set latest [expr {max($latest, [mean_of $values])}]
+  }
+  set target [expr {min($latest, [mean_of $everything] + $::env(TOP_BALANCE_RAISE))}]
+  utl::report [format "tap_balance: before the route, target %.1f ps at SS" $target]
+  dict for {tap values} $arrivals {
+    set early [expr {$target - [mean_of $values]}]
+    set count [expr {int(round($early / 22.0))}]
+    utl::report [format "tap_balance: before the route, %s, %d sinks, mean %.1f ps at SS, %.1f ps early, %d stages" \
+      $tap [llength $values] [mean_of $values] $early [expr {max($count, 0)}]]
+    if {$count > 0} {
+      delay_tap [$block findInst $tap] $count
+    }
+  }
+  source $::env(TOP_FLOW_DIR)/clock_ndr.tcl
+  detailed_placement
+  set ::clock_tree_built 1
+  sta::clear_sta
+  source $::env(TOP_CONSTRAINTS)/cwe_top.flow.sdc
+  set_propagated_clock [all_clocks]
+}
+
+# The taps' arrivals on the stage's route, reported only
+proc tap_report {stage} {
+  dict for {tap values} [tap_arrivals [lane_insertion]] {
+    utl::report [format "tap_balance: %s, %s, %d sinks, mean %.1f ps at SS" $stage $tap [llength $values] [mean_of $values]]
+  }
+}
+
+if {$unrouted && $::env(TOP_CLOCK_TRUNK)} {
+  tap_balance_before_route
 }
