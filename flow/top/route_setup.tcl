@@ -104,8 +104,12 @@ if {[info commands ::repair_timing_helper_stock] eq ""} {
 # and a route of every net after the repair of the stage's first route still left two crossing
 # nets over lane 0 with a track of overflow each. Only on a database without routes (not the
 # ECO's).
+# The resizer places each new buffer through the detailed placer, which has no grid in this
+# session until a legalization has run (insert_buffer stopped with a floating point exception in
+# Opendp::pointOffMacro), so the legal placement is legalized once first, which moves no cell.
 proc tap_balance_before_route {} {
   source $::env(TOP_FLOW_DIR)/tap_balance.tcl
+  detailed_placement
   global_route {*}$::env(GLOBAL_ROUTE_ARGS) -allow_congestion \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_tap_balance.rpt
   set ::clock_parasitics global_routing
