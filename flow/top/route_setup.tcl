@@ -20,8 +20,13 @@ crossing_nets::upper_layers $unrouted $unrouted
 
 # Over the lanes only M7 is free. The router counted M2 to M6 there as capacity and put the
 # vertical runs between the north strip and the spine on M3 and M5 over the lanes, with zero real
-# capacity, so those layers are taken out over each lane and M7 keeps most of its tracks.
-set_global_routing_layer_adjustment M7 0.1
+# capacity, so those layers are taken out over each lane. M7 keeps all its tracks: the lanes stop
+# at M6, and the top's straps on M7 are blockages that the router reads itself. With 10% of M7
+# held back, the 640 crossing nets filled M7 over lane 0's east edge beside the channel between
+# lanes 0 and 1, and every route of all nets with the tap delay chains in place left two of them
+# with a horizontal step over the lane, where no horizontal layer is left (one track of overflow
+# each, build at the RTL of 532716f).
+set_global_routing_layer_adjustment M7 0.0
 foreach inst [[ord::get_db_block] getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
