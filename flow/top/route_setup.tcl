@@ -119,7 +119,16 @@ proc tap_balance_before_route {} {
     -congestion_report_file $::env(REPORTS_DIR)/congestion_tap_balance.rpt
   set ::clock_parasitics global_routing
   set block [ord::get_db_block]
+  # The arrivals are read on the stage's own constraints. The balances after the route read them
+  # with the clocks alone (clock_only_sta) and then read the constraints again once, at the end;
+  # a second reading in the same session stopped in the port budgets' guard of /opt/signoff/sdc.tcl
+  # (an input delay with a reference pin that OpenSTA can't replace), so this reading keeps the
+  # constraints that the stage loaded.
+  rename ::clock_only_sta ::clock_only_sta_saved
+  proc ::clock_only_sta {} {}
   set arrivals [tap_arrivals [lane_insertion]]
+  rename ::clock_only_sta {}
+  rename ::clock_only_sta_saved ::clock_only_sta
   set everything {}
   set latest -1e9
   dict for {tap values} $arrivals {
@@ -139,10 +148,6 @@ proc tap_balance_before_route {} {
   }
   source $::env(TOP_FLOW_DIR)/clock_ndr.tcl
   detailed_placement
-  set ::clock_tree_built 1
-  sta::clear_sta
-  source $::env(TOP_CONSTRAINTS)/cwe_top.flow.sdc
-  set_propagated_clock [all_clocks]
 }
 
 # The taps' arrivals on the stage's route, reported only
