@@ -123,9 +123,12 @@ proc tap_balance_before_route {} {
   # with the clocks alone (clock_only_sta) and then read the constraints again once, at the end;
   # a second reading in the same session stopped in the port budgets' guard of /opt/signoff/sdc.tcl
   # (an input delay with a reference pin that OpenSTA can't replace), so this reading keeps the
-  # constraints that the stage loaded.
+  # constraints that the stage loaded, with only the arrival procedures of the port budgets'
+  # file, which the stage's written constraints do not source.
   rename ::clock_only_sta ::clock_only_sta_saved
-  proc ::clock_only_sta {} {}
+  proc ::clock_only_sta {} {
+    source /opt/signoff/sdc.tcl
+  }
   set arrivals [tap_arrivals [lane_insertion]]
   rename ::clock_only_sta {}
   rename ::clock_only_sta_saved ::clock_only_sta
