@@ -623,6 +623,17 @@ uncertainty, hold at the worst of SS and FF; a dash means the stage did not meas
      - 0
      - 18,057.5
      - ``literal_streams.rst``
+   * - top on the third lane pass's views (``make top-eco``, five tries at the global route stage)
+     - top
+     - ``d27f0b5`` to ``3998272``
+     - tree: port mean 653.5 ps at SS; global route stage not passed (overflow after incremental routes, then a constraint reading)
+     - -
+     - -
+     - -
+     - 1 to 2 in 6 cells; 2
+     - -
+     - 195,682 die
+     - ``literal_streams.rst``
    * - top trial on the first lane views (``make top-eco``, stopped in detailed routing)
      - top
      - ``0b142ec``

@@ -200,3 +200,44 @@ and hold +10.0 ps, mean clock insertion at the port registers 652.8 ps at SS wit
 14.2 ps off it (31.9 ps at FF); global route without overflow, setup +20.1 ps and hold
 +10.0 ps. It was stopped in detailed routing, since the lane's second pass changed the lane's
 timing views, and the top was started again from its synthesis on them.
+
+Top on the lane's third pass (``make top-eco TOP_NUM_CORES=12``, from ``d27f0b5`` on): the new
+lane views restart the top from synthesis (22,924 cells, as in the trial); placement reads setup
+-298.8 ps on the same reset-net path, and after the tree the port registers' mean insertion is
+653.5 ps at SS with the worst 13.5 ps off it (30.2 ps at FF). The global route stage has not yet
+passed at this RTL. In order:
+
+1. The stage's first route reaches no overflow after extra iterations. The tap balance at global
+   route then puts 20 delay buffers at 12 taps and routes the changed nets incrementally, the
+   taps' load nets among them, which are the trunk's long branches; that route left one or two
+   tracks of overflow in six routing cells of the spine's middle (x 341 to 358 um, y 159 to
+   164 um, and one at 427, 148 um), where the eight lanes' queue registers, their clock gates and
+   their trees meet, and the stage stopped with GRT-0116.
+2. ``route_clock_changes`` (``flow/top/clock_common.tcl``) routes every net again when a balance's
+   incremental route leaves overflow. Its first version (``3a75c77`` mends it) looked for the
+   report under the name it had given, but an incremental route writes it under the last full
+   route's name, so it saw nothing and the stage went on with the overflow; the run was stopped.
+   The mended version routed every net again, which left two crossing nets over lane 0's east
+   edge with a horizontal step over the lane, where no horizontal layer is left (one track of
+   overflow each), and the stage stopped.
+3. The taps get their chains before the stage's route, measured on a first route of every net
+   (``1c76491``; the first try stopped with a floating point exception in ``insert_buffer``,
+   since the detailed placer had no grid yet, ``eb4a5b6``). The first route had no overflow; the
+   stage's route with the chains in place left the same two crossing nets over lane 0 (2D
+   overflow 2, 5,775 after layer assignment).
+4. M7 keeps all its tracks (``fd9ef86``; 10% had been held back). The stage's route with the
+   chains then reached no overflow. The ring balance's and the port balance's incremental routes
+   each left overflow in the spine's middle, the port balance's with no cell changed, and each
+   time every net was routed again to no overflow. Then the second reading of the constraints in
+   the session stopped in the port budgets' guard of ``/opt/signoff/sdc.tcl`` (an input delay with
+   a reference pin that OpenSTA can't replace): the guard keys its record by the clock object,
+   which a new reading creates anew.
+5. The taps before the route are read on the stage's own constraints (``0ebb9dd``, ``3998272``),
+   so that the constraints are read again only once. That reading, with every exception, had
+   not finished after 12 minutes when this record was written; the run goes on.
+
+That an incremental route with no cell changed leaves overflow where the stage's route had none
+suggests that the clock rule, which ``route_clock_changes`` sets again on every clock net before
+it routes (``clock_ndr.tcl``), takes back the rule that the router had dropped on congested clock
+nets (GRT-0273, seen on a queue clock net of the spine's middle in a test route); this is not yet
+shown. The top's figures in the README stay those of ``4ea53be`` until the top passes at this RTL.
