@@ -626,11 +626,11 @@ uncertainty, hold at the worst of SS and FF; a dash means the stage did not meas
    * - top on the third lane pass's views (``make top-eco``, five tries at the global route stage)
      - top
      - ``d27f0b5`` to ``3998272``
-     - tree: port mean 653.5 ps at SS; global route stage not passed (overflow after incremental routes, then a constraint reading)
+     - global route, passed at the fifth try (port mean 653.5 ps at SS after the tree, 712.1 ps at global route)
+     - +0.0204
      - -
-     - -
-     - -
-     - 1 to 2 in 6 cells; 2
+     - +0.0100
+     - 0 (earlier tries: 1 to 2 in 6 cells; 2)
      - -
      - 195,682 die
      - ``literal_streams.rst``

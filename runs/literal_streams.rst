@@ -233,11 +233,21 @@ passed at this RTL. In order:
    a reference pin that OpenSTA can't replace): the guard keys its record by the clock object,
    which a new reading creates anew.
 5. The taps before the route are read on the stage's own constraints (``0ebb9dd``, ``3998272``),
-   so that the constraints are read again only once. That reading, with every exception, had
-   not finished after 12 minutes when this record was written; the run goes on.
+   so that the constraints are read again only once. That reading, with every exception, took
+   about 14 minutes. The stage then passed: its route with the chains (27 delay buffers at 13
+   taps) reached no overflow; the ring and port balances' incremental routes again left
+   overflow in the spine's middle and every net was routed again to none, twice; the port
+   registers' mean insertion is 712.1 ps at SS with the worst 29.0 ps off it (448.6 ps and
+   38.9 ps at FF); setup repair went from -160.4 ps to +20.4 ps (126 buffers, 321 cells resized)
+   and hold repair to +10.0 ps (235 buffers), and the last incremental route left no overflow.
+   Detailed routing started from it at 06:57 UTC; its result and the ECO passes are not yet
+   recorded.
 
 That an incremental route with no cell changed leaves overflow where the stage's route had none
 suggests that the clock rule, which ``route_clock_changes`` sets again on every clock net before
 it routes (``clock_ndr.tcl``), takes back the rule that the router had dropped on congested clock
 nets (GRT-0273, seen on a queue clock net of the spine's middle in a test route); this is not yet
-shown. The top's figures in the README stay those of ``4ea53be`` until the top passes at this RTL.
+shown. The port registers' mean insertion at global route (712.1 ps at SS) is 62 ps over the
+specification's 650 ps; on the bounded-wire build the mean fell from 646 ps at global route
+to 551 ps routed (run table), and the routed result here is not yet known. The top's
+figures in the README stay those of ``4ea53be`` until the top passes at this RTL.

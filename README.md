@@ -23,8 +23,10 @@ and so misstates the requirement's 52% start at this RTL (listed in `signoff/pen
 (635.952 x 307.700 um) is being laid out again on that lane's views; until it is, the top's
 figures below are those of its signed database at the RTL before this change (commit
 `4ea53be`, the third ECO pass `eco3` with the scripts of `7c276c2`, SIGNOFF PASS at that RTL),
-and are not figures of the current RTL. The top's global route stage at this RTL is being made
-to pass: its record is in `runs/literal_streams.rst` (Layout at this RTL).**
+and are not figures of the current RTL. The top's global route stage at this RTL passed (setup
++20.4 ps, hold +10.0 ps, no overflow, port registers' mean insertion 712.1 ps at SS on the global
+route's estimate) and its detailed route was running at this commit; the record is in
+`runs/literal_streams.rst` (Layout at this RTL).**
 
 - Lane at the current RTL (third pass, `c8d6363`): 27 of 28 checks pass, die area goal open
   (listed); setup +86.2 ps at SS, hold +10.1 ps at FF, clock slew 18.1 ps at TT, IR 0.72% VDD,
@@ -139,13 +141,13 @@ does not find; the port registers' skew at FF is 56.5 ps of 58.8; hold at FF has
 at the top and 6.9 ps flat; setup at SS 20.4 ps. The ECO passes' scripts were written for that
 layout and have not run on a layout of the current RTL. The top's spine is crowded in its middle,
 where the eight lanes' queue registers and their clock trees meet, and M7 over lane 0's east edge
-fills with crossing nets: on the layout of the current RTL the global route stage has not yet
-passed. Its incremental routes after the clock balances leave overflow in the spine's middle,
-even with no cell changed, so the flow routes every net again when that happens
-(`flow/top/clock_common.tcl`); the taps now get their delay chains before the stage's route
-(`flow/top/route_setup.tcl`), and M7 keeps all its tracks. The last change reads the taps on the
-stage's full constraints, which is slow, and had not finished at the time of this commit
-(`runs/literal_streams.rst`, Layout at this RTL).
+fills with crossing nets. On the layout of the current RTL the global route stage passed only
+after five tries: its incremental routes after the clock balances leave overflow in the spine's
+middle, even with no cell changed, so the flow routes every net again when that happens
+(`flow/top/clock_common.tcl`); the taps get their delay chains before the stage's route, read on
+the stage's full constraints, which takes about 14 minutes (`flow/top/route_setup.tcl`); and M7
+keeps all its tracks (`runs/literal_streams.rst`, Layout at this RTL). Why an incremental route
+with no cell changed leaves overflow is not yet shown.
 
 Building and testing
 --------------------
